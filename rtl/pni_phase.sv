@@ -1,0 +1,227 @@
+module pni_phase #(
+  parameter int PARTS = 8,
+  parameter int LANES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [PARTS*32-1:0]   partial,        // partial phases, registered beside each partition
+  input  logic [PARTS-1:0]      partial_strobe,
+  input  logic                  run_shadow,
+  input  logic [31:0]           nco_shadow,
+  input  logic                  apply_pending,
+  input  logic [15:0]           apply_target,
+  output logic                  apply_hit,
+  output logic                  apply_lanes,    // for the lane registers, timed by the top
+  output logic                  run_active,
+  output logic [LANES*16-1:0]   lane_phase
+);
+
+  // The counter runs ahead of the input ports so that a lane phase reaches its
+  // partition three cycles before its sample: it holds beat 2 in reset, and
+  // lane_phase carries beat b two edges after the counter does.
+  localparam logic [21:0] BEAT_AT_RESET = 22'd2;
+
+  // frame sum: three adder levels, strobe beside them
+  logic [31:0] level_1 [4];
+  logic [31:0] level_2 [2];
+  logic [31:0] frame_value;
+  logic [2:0]  strobe_pipe;
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      level_1[index] <= partial[(2*index)*32 +: 32] + partial[(2*index+1)*32 +: 32];
+    end
+    for (int index = 0; index < 2; index++) begin
+      level_2[index] <= level_1[2*index] + level_1[2*index+1];
+    end
+    frame_value <= level_2[0] + level_2[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      strobe_pipe <= '0;
+    end else begin
+      strobe_pipe <= {strobe_pipe[1:0], &partial_strobe};
+    end
+  end
+
+  // last two frame values and the step between them
+  logic [31:0]        phi_new;
+  logic [31:0]        phi_old;
+  logic signed [31:0] delta_next;
+  logic signed [40:0] delta_multiple_next [LANES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phi_new <= '0;
+      phi_old <= '0;
+    end else if (strobe_pipe[2]) begin
+      phi_new <= frame_value;
+      phi_old <= phi_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delta_next <= '0;
+    end else begin
+      delta_next <= phi_new - phi_old;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        delta_multiple_next[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        delta_multiple_next[lane] <= 41'(delta_next) * 41'(lane);
+      end
+    end
+  end
+
+  // NCO multiples of the shadow frequency, taken with it at the update
+  logic [31:0] nco_delayed;
+  logic [31:0] nco_multiple_next [LANES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nco_delayed <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        nco_multiple_next[lane] <= '0;
+      end
+    end else begin
+      nco_delayed <= nco_shadow;
+      for (int lane = 0; lane < LANES; lane++) begin
+        nco_multiple_next[lane] <= nco_shadow * 32'(lane);
+      end
+    end
+  end
+
+  // beat counter and frame update
+  logic [21:0] beat;
+  logic        frame_end;
+
+  assign frame_end = beat[5:0] == 6'd63;
+  assign apply_hit = frame_end && apply_pending && apply_target == beat[21:6] + 16'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat <= BEAT_AT_RESET;
+    end else begin
+      beat <= beat + 22'd1;
+    end
+  end
+
+  // per-frame constants and running sums for the beat in the counter
+  logic [31:0]        base;
+  logic signed [40:0] delta_step;
+  logic signed [40:0] delta_multiple [LANES];
+  logic signed [40:0] ramp;
+  logic [31:0]        nco_frequency;
+  logic [31:0]        nco_multiple [LANES];
+  logic [31:0]        nco_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base <= '0;
+      delta_step <= '0;
+      ramp <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        delta_multiple[lane] <= '0;
+      end
+    end else if (frame_end) begin
+      base <= phi_old;
+      delta_step <= 41'(delta_next) <<< 3;
+      ramp <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        delta_multiple[lane] <= delta_multiple_next[lane];
+      end
+    end else begin
+      ramp <= ramp + delta_step;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nco_phase <= '0;
+    end else begin
+      nco_phase <= nco_phase + (nco_frequency << 3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      nco_frequency <= '0;
+      run_active <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        nco_multiple[lane] <= '0;
+      end
+    end else if (apply_hit) begin
+      nco_frequency <= nco_delayed;
+      run_active <= run_shadow;
+      for (int lane = 0; lane < LANES; lane++) begin
+        nco_multiple[lane] <= nco_multiple_next[lane];
+      end
+    end
+  end
+
+  // The partition's pin register must take the lane update ten edges after
+  // the counter starts the update frame, so that beat 64m is the first to meet
+  // it at the imbalance stage. The register beside each partition is the tenth.
+  localparam int LANE_APPLY_DELAY = 9;
+
+  logic [LANE_APPLY_DELAY-1:0] apply_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_pipe <= '0;
+    end else begin
+      apply_pipe <= {apply_pipe[LANE_APPLY_DELAY-2:0], apply_hit};
+    end
+  end
+
+  assign apply_lanes = apply_pipe[LANE_APPLY_DELAY-1];
+
+  // interpolation and NCO per lane
+  logic signed [40:0] lane_ramp [LANES];
+  logic [31:0]        lane_nco [LANES];
+  logic [31:0]        base_2;
+  logic [31:0]        lane_theta [LANES];
+  logic [31:0]        lane_nco_3 [LANES];
+
+  always_ff @(posedge clk) begin
+    base_2 <= base;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_ramp[lane] <= ramp + delta_multiple[lane];
+      lane_nco[lane] <= nco_phase + nco_multiple[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_theta[lane] <= base_2 + lane_ramp[lane][40:9];
+      lane_nco_3[lane] <= lane_nco[lane];
+    end
+  end
+
+  logic [31:0] lane_sum [LANES];
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_sum[lane] = lane_theta[lane] + lane_nco_3[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_phase <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_phase[lane*16 +: 16] <= lane_sum[lane][31:16];
+      end
+    end
+  end
+
+endmodule
