@@ -58,14 +58,23 @@ module pni_lane (
     .clk (clk), .a (in_q), .b (cosine), .product (q_cos)
   );
 
-  // rotation sum, rounded to 17 bits
-  logic signed [31:0] rotated_i_sum;
-  logic signed [31:0] rotated_q_sum;
+  // rotation sum, rounded to 17 bits; the subtraction enters as the complement
+  // with its one folded into the rounding constant
+  logic [31:0] i_sum_save;
+  logic [31:0] i_carry_save;
+  logic [31:0] q_sum_save;
+  logic [31:0] q_carry_save;
+  logic [31:0] rotated_i_sum;
+  logic [31:0] rotated_q_sum;
   logic signed [16:0] rotated_i;
   logic signed [16:0] rotated_q;
 
-  assign rotated_i_sum = i_cos - q_sin + 32'sd16384;
-  assign rotated_q_sum = i_sin + q_cos + 32'sd16384;
+  assign i_sum_save = i_cos ^ ~q_sin ^ 32'd16385;
+  assign i_carry_save = ((i_cos & ~q_sin) | (i_cos & 32'd16385) | (~q_sin & 32'd16385)) << 1;
+  assign q_sum_save = i_sin ^ q_cos ^ 32'd16384;
+  assign q_carry_save = ((i_sin & q_cos) | (i_sin & 32'd16384) | (q_cos & 32'd16384)) << 1;
+  assign rotated_i_sum = i_sum_save + i_carry_save;
+  assign rotated_q_sum = q_sum_save + q_carry_save;
 
   always_ff @(posedge clk) begin
     rotated_i <= rotated_i_sum[31:15];
@@ -94,14 +103,25 @@ module pni_lane (
     .clk (clk), .a (rotated_q), .b (m22), .product (q_m22)
   );
 
-  // imbalance sum with rounding and offset; the offset enters above the 14 dropped bits
-  logic signed [34:0] out_i_sum;
-  logic signed [34:0] out_q_sum;
+  // imbalance sum: the offset lies above the 14 rounded-off bits, so offset and
+  // rounding constant make one operand without an adder
+  logic [34:0] offset_i;
+  logic [34:0] offset_q;
+  logic [34:0] i_terms [2];
+  logic [34:0] q_terms [2];
+  logic [34:0] out_i_sum;
+  logic [34:0] out_q_sum;
   logic signed [20:0] out_i;
   logic signed [20:0] out_q;
 
-  assign out_i_sum = 35'(i_m11) + 35'(q_m12) + 35'sd8192 + (35'(dc_i) <<< 14);
-  assign out_q_sum = 35'(i_m21) + 35'(q_m22) + 35'sd8192 + (35'(dc_q) <<< 14);
+  assign offset_i = {{5{dc_i[15]}}, dc_i, 14'h2000};
+  assign offset_q = {{5{dc_q[15]}}, dc_q, 14'h2000};
+  assign i_terms[0] = 35'(i_m11) ^ 35'(q_m12) ^ offset_i;
+  assign i_terms[1] = ((35'(i_m11) & 35'(q_m12)) | (35'(i_m11) & offset_i) | (35'(q_m12) & offset_i)) << 1;
+  assign q_terms[0] = 35'(i_m21) ^ 35'(q_m22) ^ offset_q;
+  assign q_terms[1] = ((35'(i_m21) & 35'(q_m22)) | (35'(i_m21) & offset_q) | (35'(q_m22) & offset_q)) << 1;
+  assign out_i_sum = i_terms[0] + i_terms[1];
+  assign out_q_sum = q_terms[0] + q_terms[1];
 
   always_ff @(posedge clk) begin
     out_i <= out_i_sum[34:14];

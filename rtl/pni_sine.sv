@@ -32,21 +32,27 @@ module pni_sine (
     negative_a <= phase[15];
   end
 
-  // linear interpolation
+  // interpolation step
   logic [17:0] step;
-  logic [14:0] magnitude_b;
+  logic [9:0]  step_b;
+  logic [14:0] base_b;
   logic        negative_b;
 
   assign step = slope_a * fraction_a;
 
   always_ff @(posedge clk) begin
-    magnitude_b <= base_a + 15'(step[17:8]);
+    step_b <= step[17:8];
+    base_b <= base_a;
     negative_b <= negative_a;
   end
 
-  // sign
+  // interpolated magnitude and sign
+  logic [15:0] magnitude;
+
+  assign magnitude = {1'b0, base_b} + {6'd0, step_b};
+
   always_ff @(posedge clk) begin
-    value <= negative_b ? -$signed({1'b0, magnitude_b}) : $signed({1'b0, magnitude_b});
+    value <= negative_b ? -$signed(magnitude) : $signed(magnitude);
   end
 
 endmodule
