@@ -1,0 +1,25 @@
+module fakeram7_64x21 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [20:0] wd_in,
+  output logic [20:0] rd_out
+);
+
+  logic [20:0] memory [64];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // the output holds through write cycles and while ce_in is low
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
