@@ -9,7 +9,7 @@ hexadecimal carry a ``0x`` prefix.
 The block takes a stream of beats on ``s_axis_iq``, each holding eight
 complex samples, and returns every beat on ``m_axis_iq`` a fixed number of
 core cycles later. Each sample is rotated by a phase made of two parts:
-synthesized phase noise, which is a sum of up to 1,024 sinusoidal tones
+synthesized phase noise, which is a sum of up to 512 sinusoidal tones
 held in tone tables, and a frequency shift from an NCO. After rotation each
 sample passes a 2x2 gain and phase imbalance matrix, a DC offset and
 saturation to 16 bits.
@@ -206,8 +206,8 @@ mod 2^16).
 Tones
 ~~~~~
 
-There are 8 partitions, each with ``ENGINES`` engines (2 in this design)
-of 64 tones. A tone has a 32-bit phase φ, a 32-bit frequency word F, a
+There are 8 partitions, each with ``ENGINES`` engines (1 in this design)
+of 64 tones, 512 tones in all. A tone has a 32-bit phase φ, a 32-bit frequency word F, a
 16-bit unsigned mantissa a, a 4-bit shift h and an enable bit e. In engine
 frame n its term is
 
@@ -301,7 +301,7 @@ Unused bits read 0 and are ignored on write.
    * - 0x0004
      - CONFIG
      - RO
-     - 0x00000802
+     - 0x00000801
      - [1:0] engines per partition, [11:8] partitions
    * - 0x0008
      - CONTROL
@@ -481,10 +481,10 @@ The instruction register is 4 bits, and Capture-IR loads 0b0001.
    * - MBIST_START
      - 0b1000
      - bypass
-     - at Update-IR, starts March C- on all 32 macros at once
+     - at Update-IR, starts March C- on all 16 macros at once
    * - MBIST_STATUS
      - 0b1001
-     - 64 bits
+     - 32 bits
      - Capture-DR loads the done and fail bit of every macro
    * - BYPASS
      - 0b1111
@@ -496,8 +496,8 @@ running is ignored. The start reaches the core within 8 ``clk`` cycles plus
 2 ``tck`` cycles of Update-IR, and the test takes 700 ``clk`` cycles.
 
 In the MBIST_STATUS register, bit 2i is done and bit 2i+1 is fail of macro
-i, and bit 0 is shifted out first. Macro i = 4p + 2e + k is in partition p,
-engine e, with k = 0 for the two-port (phase and frequency) and k = 1 for
+i, and bit 0 is shifted out first. Macro i = 2 ``ENGINES`` p + 2e + k
+(2p + k in this design) is in partition p, engine e, with k = 0 for the two-port (phase and frequency) and k = 1 for
 the single-port (amplitude) memory. done is 1 once a test has ended since
 the last core reset, and fail is 1 if that test found a wrong word. Both
 read 0 after a core reset and while a test runs. The status passes through

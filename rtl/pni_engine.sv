@@ -267,7 +267,7 @@ module pni_engine (
   end
 
   assign rsp_valid = table_rsp_valid || staged_rsp_valid;
-  assign rsp_rdata = table_rsp_data | staged_rsp_data;
+  assign rsp_rdata = table_rsp_valid ? table_rsp_data : (staged_rsp_valid ? staged_rsp_data : 32'd0);
 
   // write-back: the written field replaces its half, the other half keeps its own value
   logic        write_phase;
