@@ -1,0 +1,31 @@
+source flow/load.tcl
+open_stage 2_3_pins
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps
+# the strap pitch is a first value, to be set again from the power of the
+# first placed partition against its 0.4% drop share
+set pitch $::env(PDN_STRAP_PITCH_UM)
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$pitch / 2}] -offset 0.6
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 1.504
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# macros
+# their supply pins are M4 bars across the full width, reached from the M5 straps
+define_pdn_grid -name macros -macro -cells $::env(PART_MACROS) -voltage_domains CORE \
+  -halo [lrepeat 4 $::env(FLOOR_MACRO_HALO_UM)]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+save_stage 2_4_pdn

@@ -1,0 +1,12 @@
+# core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# functional mode: scan idle
+set_case_analysis 0 [get_ports scan_en]
+# functional mode: test logic off
+set_case_analysis 0 [get_ports test_mode]
+
+set port_clock clk
+source flow/sdc/pni_part_common.sdc
