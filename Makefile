@@ -16,7 +16,7 @@ include flow/pni_part.mk
 
 .PHONY: all part part-synth part-floorplan part-place part-clean
 .PHONY: top top-synth top-floorplan top-place
-.PHONY: FORCE
+.PHONY: FORCE check
 FORCE:
 
 all: part
@@ -138,3 +138,7 @@ part-clean:
 top top-synth top-floorplan top-place:
 	@echo "$@: the pni_top flow is not written yet" >&2
 	@exit 1
+
+# the test command of CI
+check:
+	scripts/check_all.sh
