@@ -1,6 +1,7 @@
 {
   "top": "pni_part",
   "files": [
+    "rtl/pni_pkg.sv",
     "rtl/pni_sync.sv",
     "rtl/pni_sine_table.sv",
     "rtl/pni_sine.sv",

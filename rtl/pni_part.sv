@@ -1,6 +1,6 @@
-module pni_part #(
-  parameter int ENGINES = 1
-) (
+module pni_part
+  import pni_pkg::*;
+(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   test_mode,

@@ -1,6 +1,6 @@
-module pni_top #(
-  parameter int ENGINES = 1
-) (
+module pni_top
+  import pni_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         aclk,
@@ -38,7 +38,6 @@ module pni_top #(
   output logic [35:0]  scan_out
 );
 
-  localparam int PARTS = 8;
   localparam int MACROS = PARTS * 2 * ENGINES;
 
   // chains are stitched into the netlist after placement
@@ -368,7 +367,7 @@ module pni_top #(
       partial[32*part +: 32] <= phase_out;
     end
 
-    pni_part #(.ENGINES(ENGINES)) u_part (
+    pni_part u_part (
       .clk            (clk),
       .rst_n          (part_rst_n[part]),
       .test_mode      (test_mode),

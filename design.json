@@ -1,0 +1,94 @@
+{
+  "top": "pni_top",
+  "files": [
+    "rtl/pni_pkg.sv",
+    "rtl/pni_sync.sv",
+    "rtl/pni_reset_sync.sv",
+    "rtl/pni_sine_table.sv",
+    "rtl/pni_sine.sv",
+    "rtl/pni_mul_pipe.sv",
+    "rtl/pni_lane.sv",
+    "rtl/pni_sram_2p64x64.sv",
+    "rtl/pni_sram_1p64x21.sv",
+    "rtl/pni_mbist.sv",
+    "rtl/pni_engine.sv",
+    "rtl/pni_part_cfg.sv",
+    "rtl/pni_part.sv",
+    "rtl/pni_axil.sv",
+    "rtl/pni_regs.sv",
+    "rtl/pni_phase.sv",
+    "rtl/pni_mbist_ctl.sv",
+    "rtl/pni_tap.sv",
+    "rtl/pni_top.sv"
+  ],
+  "inc": [],
+  "spec": "doc/specification.rst",
+  "model": "tb/pni_model.sv",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "aclk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pni_tb",
+    "files": [
+      "tb/pni_model.sv",
+      "tb/pni_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_64x21",
+    "pni_part"
+  ],
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/sdc/pni_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  }
+}
