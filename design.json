@@ -73,7 +73,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=corners +seed=2",
+      "+test=retune +seed=3",
+      "+test=regmap +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_axi +seed=6",
+      "+test=reset_tap +seed=7",
+      "+test=reset_all +seed=8",
+      "+test=mbist +seed=9",
+      "+test=apply +seed=10",
+      "+test=soak +seed=11"
     ]
   },
   "macros": [

@@ -1,0 +1,228 @@
+Kestrel-PNI verification
+========================
+
+The top-level testbench ``pni_tb`` holds one ``pni_top`` with its default
+parameters and checks it against the reference model in package
+``pni_model``. The model is written from the interface specification alone.
+It holds the tone tables, the staging registers and every core register,
+steps the engines one slot per ``clk`` edge and computes each output beat
+when its input beat is sampled. The sine table is built from its definition
+with ``$sin`` and rounding half away from zero.
+
+Every run compares every output beat, valid or not, in every ``clk`` cycle
+after reset, and ends with ``BENCH PASS`` or ``BENCH FAIL``. Each run prints
+``FIGURE latency_cycles N``, measured on every valid beat as the distance
+from its input edge to its output edge, and fails unless all beats show the
+same latency of 12 cycles.
+
+Testbench
+---------
+
+The clocks are free running, with phases chosen so that no rising edge of
+``aclk`` or ``tck`` ever meets one of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - clock
+     - period
+     - note
+   * - ``clk``
+     - ``+period_ns`` (1.0 ns)
+     - first rising edge at 0.25 ns
+   * - ``aclk``
+     - 2.001426 ns
+     - its phase to ``clk`` drifts by one ``clk`` period every 700 cycles
+   * - ``tck``
+     - 20.0074 ns
+     - stopped only in the ``trst_n`` test
+
+Inputs are driven on the falling edge of their own clock. Outputs are
+sampled before the next rising edge, so a value sampled there is the value
+the receiver takes at that edge. The register interface is driven by one
+bus process, so that at most one access is on the bus, except where a test
+presents channels together on purpose. A second process watches the
+AXI4-Lite channels in every cycle, and a TAP model follows ``tms`` on every
+rising edge of ``tck`` and checks ``tdo`` and ``tdo_oe`` after every falling
+edge.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - signal
+     - check
+   * - ``m_axis_iq_tvalid``
+     - equal to the model in every cycle; low for beats sampled before E+5
+   * - ``m_axis_iq_tdata``
+     - equal to the model on every valid beat; zero whenever valid is low
+   * - BVALID, RVALID
+     - held with BRESP, RRESP and RDATA unchanged until their ready; never
+       without an access in progress
+   * - AWREADY, WREADY
+     - once high, high until their handshake, unless a core reset or a read
+       handshake comes between
+   * - handshakes
+     - no AW, W or AR handshake between the start of an access and the
+       handshake of its response; no read taken while a write waits, unless
+       the write is taken in the same cycle
+   * - responses
+     - BRESP, RRESP and RDATA as the model gives them, including DECERR,
+       SLVERR and the value of table reads at the slot of their tone
+   * - table access timing
+     - no response before the slot of the tone while the engines run, nor
+       before the end of a running MBIST
+   * - readies in reset
+     - AWREADY, WREADY and ARREADY low while ``rst_n`` is low; every ready
+       and valid output low while ``aresetn`` is low
+   * - ``tdo_oe``
+     - high exactly in Shift-IR and Shift-DR; low while ``trst_n`` is low
+   * - ``tdo``
+     - in Shift-IR and Shift-DR the bit the TAP model expects; neither
+       ``tdo`` nor ``tdo_oe`` changes on a rising edge of ``tck``
+
+Tolerances
+----------
+
+Where the specification allows a range, the bench accepts the whole range
+and nothing more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - accepted
+   * - outputs after ``rst_n`` falls
+     - not judged for 24 ``clk`` edges, then low until E+16
+   * - readies after ``rst_n`` falls
+     - low from 20 ns after the fall
+   * - AXI4-Lite outputs after ``aresetn`` falls
+     - low from the second ``aclk`` edge
+   * - table access while the engines run
+     - arrival 5 to 12 ``clk`` edges after the handshake; a read whose slot
+       falls in that window may return the word of either frame
+   * - FRAME
+     - any frame number seen from the handshake to the response
+   * - STATUS and APPLY.pending
+     - any value held within 4 ``clk`` edges of the read
+   * - MBIST
+     - start within 50 ``clk`` edges of the falling ``tck`` edge in
+       Update-IR, end 700 cycles after the start, status in the TAP 62
+       edges later; frames that overlap the test are not compared
+   * - access after a reset
+     - accepted exactly at A+3 after ``aresetn``; within 12 ``aclk``
+       cycles of E after ``rst_n``
+
+Runs
+----
+
+The runs are listed in ``tb/runs.txt``, one set of plusargs a line. The
+simulator adds ``+period_ns=1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - asserts
+   * - ``workload``
+     - All 512 tones enabled with random phases, frequencies and
+       amplitudes, loaded through the broadcast window and then changed
+       in each partition, random lane registers per partition, the NCO on
+       and full-scale random samples in every cycle. Over 4,096 cycles the
+       output matches the model and carries 8.0 samples per cycle, printed
+       as ``FIGURE samples_per_cycle``.
+   * - ``corners``
+     - Samples at +32767, -32767 and -32768 rotated through the whole circle
+       by the NCO alone, at half gain so that a wrapped 17-bit rotation
+       result shows at the output, then at unit gain and with cross terms.
+   * - ``retune``
+     - PHASE, FREQ, AMP, PHASE_STAGED with FREQ, and reads of each, while
+       the engines run, issued where the slot of the tone lies outside the
+       arrival window. The staging register is replaced by a second write,
+       left alone by a FREQ write to another tone, merged by a FREQ write
+       to its tone, and reads 0 after the merge, also through the broadcast
+       window.
+   * - ``regmap``
+     - Reset value and read-back of every register and of the lane registers
+       of every partition and the broadcast window, read-only registers and
+       the read-only bit of APPLY, tables with the engines stopped, DECERR
+       for unmapped and misaligned addresses, SLVERR for every strobe other
+       than 0xF, AW before W, W before AW, a read and a write waiting
+       together, back-pressure on B and R with an access waiting behind it,
+       and a passed APPLY target.
+   * - ``reset_core``
+     - ``rst_n`` alone while the engines run: a table read and a table write
+       waiting for their slots end with SLVERR (RDATA 0), the response waits
+       for its ready, registers return to their reset values, tables keep
+       their words, the beat at E+4 is dropped and the one at E+5 taken, and
+       an access presented during the reset is taken within 12 ``aclk``
+       cycles of E.
+   * - ``reset_axi``
+     - ``aresetn`` alone: a table write that reached the core completes and
+       its response is dropped, a W taken before its AW is cleared, a read
+       waiting for its slot and a held write response are dropped, and the
+       access in the first cycle after each reset is taken at A+3. Core
+       registers and the stream carry on.
+   * - ``reset_tap``
+     - ``trst_n`` alone with ``tck`` stopped, from random TAP states, from
+       Shift-IR holding MBIST_START and from the middle of an IDCODE scan,
+       with stream and register traffic running: ``tdo_oe`` falls, IDCODE
+       is selected on the first cycle after, and no test is started.
+   * - ``reset_all``
+     - All three resets at their minimum length from the first instant, then
+       again with the assertion at every ``aclk`` cycle of a register access
+       in flight, in random order: the old access gives no response, the next
+       one is taken from A+3 and within 12 ``aclk`` cycles of E, registers
+       hold their reset values and the first beat is the one at E+5.
+   * - ``mbist``
+     - IDCODE, BYPASS, other codes as bypass, Test-Logic-Reset by five
+       cycles of ``tms`` high, MBIST_START refused while ``rst_n`` is low, a
+       test with the engines stopped during which a table read waits, a
+       test with the engines running during which ``trst_n`` and a second
+       start do not disturb it, MBIST_STATUS 0 while running and done
+       without fail for every macro after, tables read zero, the engines
+       go on with them, and a core reset clears the status.
+   * - ``apply``
+     - Updates at exactly three frames, a target replaced by an earlier and
+       by a later one, a passed target that waits until replaced, a stop and
+       a restart of the engines, offset and saturation limits in every
+       direction, FRAME, STATUS and APPLY.pending, and valid gaps from none
+       to all.
+   * - ``soak``
+     - A random mix of retunes, lane and NCO updates, register reads and
+       changes of the valid rate while the engines run.
+
+Reading of the specification
+----------------------------
+
+The bench takes these readings where the specification leaves a choice:
+
+* lane k uses the lane registers of partition k;
+* a FREQ write with the engines stopped also merges a staged phase;
+* a read and a write waiting in the same cycle may both be taken in that
+  cycle, as long as the read returns the written value;
+* the response to a write to a read-only register is not checked;
+* a read of PHASE_STAGED while the register holds another tone is not
+  checked;
+* the phase words of tones read within two frames before a core reset are
+  taken as unknown, since their write-back may have been cut.
+
+Known weaknesses
+----------------
+
+* The frame counter is never taken through its wrap of 65,536 frames.
+* Table writes whose slot falls inside the arrival window are not issued, so
+  the choice between the two frames is not checked for writes.
+* The MBIST fail bits are only seen at 0, since no memory fault is injected.
+* Outputs are not judged for 24 cycles after ``rst_n`` falls.
+* ``scan_en``, ``test_mode`` and ``scan_out`` are not exercised, because
+  ``scan_out`` differs between the RTL and the netlist.
+* Reset pulses shorter than the minimum are not applied.
+* The three clocks keep nearly fixed ratios, so crossings see the phases
+  that the slow drift of ``aclk`` and ``tck`` reaches.
