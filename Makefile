@@ -15,6 +15,7 @@ export TMPDIR := /tmp
 include flow/pni_part.mk
 
 .PHONY: all part part-synth part-floorplan part-place part-clean
+.PHONY: part-route part-final
 .PHONY: top top-synth top-floorplan top-place
 .PHONY: FORCE check
 FORCE:
@@ -54,6 +55,8 @@ part-synth: $(PART_DIR)/1_synth.v
 part-floorplan: $(PART_DIR)/2_4_pdn.odb
 part-place: $(PART_DIR)/3_place.odb $(PART_DIR)/reports/3_place.png \
             $(foreach mode,$(PLACE_MODES),$(PART_DIR)/reports/3_check_$(mode).txt)
+part-route: $(PART_DIR)/5_2_route.odb
+part-final: $(PART_DIR)/final.gds $(PART_DIR)/reports/6_final.png part-views
 
 $(PART_DIR)/stamps/%.stamp: FORCE
 	@mkdir -p $(PART_DIR)/logs $(PART_DIR)/reports
@@ -135,9 +138,7 @@ part-clean:
 
 # top level
 
-top top-synth top-floorplan top-place:
-	@echo "$@: the pni_top flow is not written yet" >&2
-	@exit 1
+include flow/pni_top.mk
 
 # the test command of CI
 check:

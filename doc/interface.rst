@@ -162,7 +162,8 @@ high. The first beat taken is the one sampled at edge E+5. A beat sampled at
 E+4 or earlier is dropped. The register interface accepts accesses again
 within 12 ``aclk`` cycles of E.
 
-``aresetn`` low holds every AXI4-Lite ready and valid output low. Let A be
+From the first rising edge of ``aclk`` after ``aresetn`` falls, and for as
+long as it is low, every AXI4-Lite ready and valid output is low. Let A be
 the first rising edge of ``aclk`` at which ``aresetn`` is sampled high.
 Accesses are accepted from edge A+3 on, if the core is out of reset.
 
@@ -492,8 +493,9 @@ The instruction register is 4 bits, and Capture-IR loads 0b0001.
      - Capture-DR loads 0; every other code also selects bypass
 
 MBIST_START is refused while the core is in reset. A start while a test is
-running is ignored. The start reaches the core within 8 ``clk`` cycles plus
-2 ``tck`` cycles of Update-IR, and the test takes 700 ``clk`` cycles.
+running is ignored. The request is raised at the ``tck`` edge that leaves
+Update-IR, each partition starts its test between 5 and 7 ``clk`` edges
+later, and the test ends 643 ``clk`` cycles after it starts.
 
 In the MBIST_STATUS register, bit 2i is done and bit 2i+1 is fail of macro
 i, and bit 0 is shifted out first. Macro i = 2 ``ENGINES`` p + 2e + k

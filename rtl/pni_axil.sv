@@ -97,14 +97,15 @@ module pni_axil (
   logic [1:0]  a_rresp;
   logic [31:0] a_rdata;
 
-  // Every ready and valid is also gated with the reset itself, so the
-  // outputs drop as soon as aresetn is asserted, without waiting for aclk.
-  assign s_axil_awready = a_awready & a_core_ready & a_rst_n;
-  assign s_axil_wready  = a_wready & a_core_ready & a_rst_n;
-  assign s_axil_arready = a_arready & a_core_ready & a_rst_n;
-  assign s_axil_bvalid  = a_bvalid & a_rst_n;
+  // readies and valids come from registers, which aresetn clears at the
+  // next aclk edge; a path from the reset port to the outputs would have no
+  // time left in capture mode, where the reset synchronizer is bypassed
+  assign s_axil_awready = a_awready & a_core_ready;
+  assign s_axil_wready  = a_wready & a_core_ready;
+  assign s_axil_arready = a_arready & a_core_ready;
+  assign s_axil_bvalid  = a_bvalid;
   assign s_axil_bresp   = a_bresp;
-  assign s_axil_rvalid  = a_rvalid & a_rst_n;
+  assign s_axil_rvalid  = a_rvalid;
   assign s_axil_rresp   = a_rresp;
   assign s_axil_rdata   = a_rdata;
 

@@ -1,0 +1,72 @@
+set top $::env(TOP)
+set part $::env(PART)
+set out $::env(TOP_DIR)
+set platform $::env(PLATFORM_DIR)
+
+source $platform/liberty_suppressions.tcl
+foreach lib [concat $::env(TOP_SEQ_LIBS) $::env(TOP_LIBS) $::env(TOP_PART_LIB)] {
+  read_liberty $lib
+}
+
+proc design_settings {} {
+  source $::platform/setRC.tcl
+  # the kit gives M8 and M9 no resistance, which stops the grid analysis
+  # (PSM-0021); these are the extraction rules' values, and no signal uses
+  # either layer
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  # no flop without a scan twin, and the kit's own bars
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}]
+}
+
+proc open_stage {name} {
+  read_db $::out/$name.odb
+  design_settings
+  # signals stay below M8, which with M9 carries the supply mesh
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
+
+proc save_stage {name} {
+  write_db $::out/$name.odb
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# floorplan figures kept in the database by the floorplan stage
+proc plan {name} {
+  set property [odb::dbDoubleProperty_find [ord::get_db_block] $name]
+  if {$property eq "NULL"} {
+    error "the floorplan stage left no $name"
+  }
+  return [$property getValue]
+}
+
+# a constraint that matches nothing only warns in the timer, so any warning
+# while the SDC is read stops the stage
+proc read_mode_sdc {file} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $file} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error "$file: $message"
+  }
+  if {[regexp -line {^.*WARNING.*$} $text line]} {
+    error "$file: $line"
+  }
+}
+
+# endpoints without a check
+proc check_constrained {} {
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set text [utl::teeStringEnd]
+  if {[string trim $text] ne ""} {
+    error "check_setup: [string trim $text]"
+  }
+}
