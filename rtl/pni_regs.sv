@@ -113,9 +113,9 @@ module pni_regs #(
     end
   end
 
-  // requests to the partitions
+  // requests to the partitions; a read waits on one partition only, so its
+  // data arrives in the cycle that completes the request
   logic [PARTS-1:0] waiting;
-  logic [31:0]      part_rdata;
   logic             part_error;
   logic [31:0]      gathered_rdata;
 
@@ -133,7 +133,6 @@ module pni_regs #(
       state <= IDLE;
       cfg_valid <= '0;
       waiting <= '0;
-      part_rdata <= '0;
       part_error <= 1'b0;
       rsp_valid <= 1'b0;
       rsp_rdata <= '0;
@@ -145,7 +144,6 @@ module pni_regs #(
         IDLE: begin
           if (take && (to_broadcast || to_partition)) begin
             state <= WAIT_PARTS;
-            part_rdata <= '0;
             part_error <= 1'b0;
             if (to_broadcast && req_write) begin
               cfg_valid <= '1;
@@ -169,12 +167,11 @@ module pni_regs #(
         end
         WAIT_PARTS: begin
           waiting <= waiting & ~cfg_rsp_valid;
-          part_rdata <= part_rdata | gathered_rdata;
           part_error <= part_error | (|(cfg_rsp_valid & cfg_rsp_error));
           if ((waiting & ~cfg_rsp_valid) == '0) begin
             state <= IDLE;
             rsp_valid <= 1'b1;
-            rsp_rdata <= part_rdata | gathered_rdata;
+            rsp_rdata <= gathered_rdata;
             rsp_resp <= (part_error || (|(cfg_rsp_valid & cfg_rsp_error))) ? RESP_DECERR : RESP_OKAY;
           end
         end
