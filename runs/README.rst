@@ -42,11 +42,38 @@ reached.
      - −
      - 33,385 cells, 48.2%
 
+   * - ci-1
+     - pni_part
+     - be43218
+     - placement
+     - −4.5
+     - −33.6
+     - −6.6
+     - −
+     - −
+     - 33,385 cells, 48.2%
+   * - top-place-1
+     - pni_top
+     - 073a3e4
+     - placement
+     - −9.6
+     - −13.0
+     - −10.2
+     - −
+     - −
+     - 494.64 x 247.32 um die, 22,581 own cells, 10.7% of the top's own area
+
 Hold before the clock tree is read with ideal clocks and is not repaired
-at that stage.
+at that stage. ci-1 is ``make check`` from a fresh clone with an empty
+home folder at 4 threads: the partition's flow through placement took
+645 s and reproduced part-place-2 exactly, and the whole check took 18
+minutes. top-place-1 used the partition's abstract view of a placed
+partition (RTL a9fbc1e).
 
 Records:
 
+* ``top-place-1.rst``: the first top placement, and why the phase logic is
+  not fenced into the middle channel.
 * ``part-place-1.rst``: the two-engine partition misses by 86 ps in the first
   multiplier stage; the multiplier and sums are restructured, and ENGINES
   is set to 1 from the first cell counts.
