@@ -271,7 +271,6 @@ package pni_model;
     bit core_started;
     bit in_reset;
     longint reset_edge;
-    longint last_edge;
     longint stream_frame;
     longint engine_frame;
     bit running;
@@ -322,7 +321,6 @@ package pni_model;
       core_started = 0;
       in_reset = 1;
       reset_edge = 0;
-      last_edge = 0;
       last_run_edge = -1000;
       undefined_frames = 0;
       outstanding = null;
@@ -423,7 +421,6 @@ package pni_model;
     function void core_reset_released(longint at_edge);
       clear_core();
       reset_edge = at_edge;
-      last_edge = at_edge;
       in_reset = 0;
       core_started = 1;
       mbist_tested = 0;
@@ -676,7 +673,6 @@ package pni_model;
       out_valid = 0;
       out_data = '0;
       out_known = 1;
-      last_edge = c;
       if (mbist_active && c >= mbist_update_edge + MBIST_END_MAX) begin
         for (int p = 0; p < PARTITIONS; p++)
           for (int e = 0; e < ENGINES; e++)
@@ -1090,7 +1086,7 @@ package pni_model;
         frame_undefined = 1;
     endfunction
 
-    // expected MBIST_STATUS captured at clk edge c; 0 when the time is too close to a change
+    // MBIST_STATUS captured at clk edge c, or 0 when the capture is too close to a change
     function bit mbist_status(longint c, output logic [63:0] value);
       value = '0;
       if (mbist_active) begin

@@ -7,7 +7,6 @@ module pni_tb;
   localparam real ACLK_HALF = 1.000713;
   localparam real TCK_HALF = 10.0037;
   localparam real ACLK_PERIOD = 2.0 * ACLK_HALF;
-  localparam real TCK_PERIOD = 2.0 * TCK_HALF;
   localparam real RESET_MIN_NS = 32.0;
 
   // outputs are not judged this many clk edges after rst_n falls
@@ -130,6 +129,7 @@ module pni_tb;
 
   int error_count = 0;
   bit trace = 0;
+  int boundary_late = 0;
 
   function automatic void fail(string text);
     error_count++;
@@ -156,7 +156,6 @@ module pni_tb;
   real fall_time = 0.0;
   bit core_fall_event = 0;
   bit rst_sampled = 0;
-  bit first_release = 0;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns))
@@ -327,7 +326,6 @@ module pni_tb;
     if (core_release_event) begin
       core_release_event = 0;
       model.core_reset_released(e_edge);
-      first_release = 1;
     end
     check_output(x);
     make_beat(x, valid, data);
@@ -348,11 +346,9 @@ module pni_tb;
 
   longint aedge = 0;
   longint a_edge = 0;
-  real a_time = 0.0;
   bit aresetn_sampled = 0;
   int axi_low_edges = 0;
   bit axi_judged = 0;
-  int axi_reset_count = 0;
 
   initial begin
     #(0.357151);
@@ -392,14 +388,11 @@ module pni_tb;
   logic [1:0] last_rresp = '0;
   logic [31:0] last_rdata = '0;
   longint aw_hs_aedge = 0;
-  longint w_hs_aedge = 0;
   longint ar_hs_aedge = 0;
   longint write_start_aedge = 0;
   real ar_hs_time = 0.0;
-  real write_start_time = 0.0;
   longint write_start_cyc = 0;
   longint read_start_cyc = 0;
-  longint b_aedge = 0;
   longint r_aedge = 0;
 
   bit aw_fire = 0;
@@ -434,16 +427,14 @@ module pni_tb;
     end
   end
 
-  bit quiet_bus = 0;
-
   function automatic void axi_drive();
     s_axil_awvalid = aw_req;
-    s_axil_awaddr = aw_req ? aw_req_addr : quiet_bus ? '0 : 16'($urandom());
+    s_axil_awaddr = aw_req ? aw_req_addr : 16'($urandom());
     s_axil_wvalid = w_req;
-    s_axil_wdata = w_req ? w_req_data : quiet_bus ? '0 : $urandom();
-    s_axil_wstrb = w_req ? w_req_strb : quiet_bus ? '0 : 4'($urandom());
+    s_axil_wdata = w_req ? w_req_data : $urandom();
+    s_axil_wstrb = w_req ? w_req_strb : 4'($urandom());
     s_axil_arvalid = ar_req;
-    s_axil_araddr = ar_req ? ar_req_addr : quiet_bus ? '0 : 16'($urandom());
+    s_axil_araddr = ar_req ? ar_req_addr : 16'($urandom());
     s_axil_bready = b_hold == 0 || b_wait >= b_hold;
     s_axil_rready = r_hold == 0 || r_wait >= r_hold;
   endfunction
@@ -505,7 +496,7 @@ module pni_tb;
     if ((write_active && !b_fire) || (read_active && !r_fire))
       if (aw_fire || w_fire || ar_fire)
         fail("access accepted before the response of the last one was taken");
-    // a read taken in the same cycle as a waiting write is allowed, the write goes first
+    // a read may be taken in the same cycle as a waiting write, which then goes first
     write_waiting = (aw_req || aw_done) && (w_req || w_done);
     if (ar_fire && write_waiting && !((aw_fire || aw_done) && (w_fire || w_done)))
       fail("read taken while a write was waiting");
@@ -530,14 +521,11 @@ module pni_tb;
       read_rec = null;
       b_wait = 0;
       r_wait = 0;
-      if (aresetn_sampled)
-        axi_reset_count++;
       aresetn_sampled = 0;
       return;
     end
     if (!aresetn_sampled) begin
       a_edge = aedge;
-      a_time = $realtime;
       axi_judged = 1;
     end
     aresetn_sampled = 1;
@@ -560,7 +548,6 @@ module pni_tb;
       write_rec = null;
       b_count++;
       last_bresp = s_axil_bresp;
-      b_aedge = aedge;
       b_wait = 0;
     end else if (s_axil_bvalid) begin
       b_wait++;
@@ -592,14 +579,12 @@ module pni_tb;
       w_done = 1;
       write_data = s_axil_wdata;
       write_strb = s_axil_wstrb;
-      w_hs_aedge = aedge;
     end
     if (aw_done && w_done) begin
       aw_done = 0;
       w_done = 0;
       write_active = 1;
       write_start_aedge = aedge;
-      write_start_time = $realtime;
       write_start_cyc = cyc;
       write_rec = model.on_write(write_addr, write_data, write_strb, cyc);
     end
@@ -639,7 +624,6 @@ module pni_tb;
   real trst_change_time = 0.0;
   int tap_unknown_captures = 0;
   longint mbist_update_edge = 0;
-  int mbist_updates = 0;
 
   initial begin
     #(5.111111);
@@ -732,7 +716,6 @@ module pni_tb;
         tap_ir = tap_ir_shift;
         if (tap_ir == IR_MBIST_START) begin
           mbist_update_edge = cyc;
-          mbist_updates++;
           model.mbist_update(cyc);
         end
       end
@@ -790,7 +773,7 @@ module pni_tb;
     end
   end
 
-  // TAP driver: every task leaves the controller in Run-Test/Idle with tms low
+  // TAP driver tasks end in Run-Test/Idle with tms low
 
   task automatic tap_clock(input bit mode, input bit data_in, output bit data_out);
     @(negedge tck);
@@ -837,18 +820,25 @@ module pni_tb;
     tap_move(1'b0);
   endtask
 
+  // scans run 8 bits past the register, so that its length is checked too
   task automatic tap_check_idcode();
+    logic [63:0] data_in;
     logic [63:0] value;
-    tap_scan_dr(32, 64'($urandom()), value);
-    if (value[31:0] !== IDCODE_VALUE)
-      fail($sformatf("IDCODE 0x%08h, expected 0x%08h", value[31:0], IDCODE_VALUE));
+    data_in = {$urandom(), $urandom()};
+    tap_scan_dr(40, data_in, value);
+    if (value[31:0] !== IDCODE_VALUE || value[39:32] !== data_in[7:0])
+      fail($sformatf("IDCODE scan 0x%010h, expected 0x%02h%08h", value[39:0], data_in[7:0], IDCODE_VALUE));
   endtask
 
   task automatic tap_check_status(input logic [63:0] want);
+    logic [63:0] data_in;
     logic [63:0] value;
-    tap_scan_dr(STATUS_BITS, {$urandom(), $urandom()}, value);
-    if (value !== want)
-      fail($sformatf("MBIST_STATUS 0x%016h, expected 0x%016h", value, want));
+    logic [63:0] expected;
+    data_in = {$urandom(), $urandom()};
+    tap_scan_dr(STATUS_BITS + 8, data_in, value);
+    expected = want | (64'(data_in[7:0]) << STATUS_BITS);
+    if (value !== expected)
+      fail($sformatf("MBIST_STATUS scan 0x%016h, expected 0x%016h", value, expected));
   endtask
 
   task automatic tap_check_status_low(input int length, input logic [63:0] want);
@@ -1073,6 +1063,63 @@ module pni_tb;
     reg_read(addr, unused);
   endtask
 
+  function automatic longint clk_edges_by(real at_time);
+    if (at_time < 0.25)
+      return 0;
+    return longint'($floor((at_time - 0.25) / period_ns)) + 1;
+  endfunction
+
+  // present an access so that the slot of its tone lies just outside the arrival window,
+  // before it (offset 3 or 4) or after it (offset 13 or 14)
+  task automatic boundary_access(input bit is_write, input logic [15:0] addr, input logic [31:0] data,
+                                 input int tone, input bit after);
+    longint predicted;
+    longint distance;
+    int count;
+    int guard;
+    bus_quiet();
+    repeat (4)
+      @(negedge aclk);
+    guard = 0;
+    forever begin
+      @(posedge aclk);
+      #(0.1);
+      // driven at the next falling edge of aclk, so taken at the rising edge after it
+      predicted = clk_edges_by($realtime - 0.1 + ACLK_PERIOD);
+      distance = (model.slot_edge_of(0, tone) - predicted) % FRAME_BEATS;
+      if (distance < 0)
+        distance += FRAME_BEATS;
+      if (after ? distance == 13 || distance == 14 : distance == 3 || distance == 4)
+        break;
+      guard++;
+      if (guard > 200) begin
+        fail("bench: no aclk edge found at the slot boundary");
+        return;
+      end
+    end
+    if (is_write) begin
+      count = b_count;
+      aw_req_addr = addr;
+      w_req_data = data;
+      w_req_strb = 4'hF;
+      aw_req = 1;
+      w_req = 1;
+      wait_writes(count);
+      if (write_start_cyc != predicted) begin
+        boundary_late++;
+        if (trace)
+          $display("boundary write taken at %0d, predicted %0d", write_start_cyc, predicted);
+      end
+    end else begin
+      count = r_count;
+      ar_req_addr = addr;
+      ar_req = 1;
+      wait_reads(count);
+      if (read_start_cyc != predicted)
+        boundary_late++;
+    end
+  endtask
+
   task automatic wait_core_cycles(input int count);
     repeat (count)
       @(negedge clk);
@@ -1083,7 +1130,7 @@ module pni_tb;
       @(negedge clk);
   endtask
 
-  // update at FRAME + ahead; returns the frame of effect
+  // update at FRAME plus ahead frames
   task automatic apply_after(input int ahead, output longint target);
     logic [31:0] frame;
     reg_read(ADDR_FRAME, frame);
@@ -1361,6 +1408,20 @@ module pni_tb;
       retune_one();
       wait_core_cycles(random_range(0, 90));
     end
+
+    // slots just before and just after the arrival window
+    for (int i = 0; i < 16; i++) begin
+      int q;
+      int tone;
+      int field;
+      q = i % 3 == 0 ? BROADCAST : int'($urandom_range(PARTITIONS - 1));
+      tone = $urandom_range(TONES - 1);
+      field = $urandom_range(2);
+      boundary_access(i % 4 != 3, tone_addr(q, $urandom_range(ENGINES - 1), tone, field),
+                      field == AMP_FIELD ? random_amp(1'b1) : $urandom(), tone, i % 2);
+    end
+    if (boundary_late != 0)
+      $display("%0d boundary accesses were not taken at the predicted edge", boundary_late);
     wait_frame(model.stream_frame + 4);
   endtask
 
@@ -1540,7 +1601,7 @@ module pni_tb;
     b_hold = 0;
     r_hold = 0;
 
-    // APPLY: a passed target waits for the counter to wrap, bit 31 is read only
+    // passed APPLY target and read-only bit 31
     reg_read(ADDR_FRAME, value);
     reg_write(ADDR_APPLY, 32'hFFFF_0000 | 32'(value[15:0] - 16'd1));
     reg_check(ADDR_APPLY);
@@ -1864,7 +1925,7 @@ module pni_tb;
             tap_move(1'b0);
         end
         default: begin
-          // a random walk; tdi stays low so no MBIST_START can be loaded
+          // random walk with tdi low, so MBIST_START is never loaded
           repeat (random_range(3, 40))
             tap_move($urandom_range(1));
         end
@@ -2065,8 +2126,6 @@ module pni_tb;
         tap_check_status(MBIST_PASS);
       end
     join
-    if (tap_unknown_captures != 0)
-      fail("bench: MBIST_STATUS captured at an undecided time");
 
     // the tables read zero and the engines go on with them
     for (int p = 0; p < PARTITIONS; p++)
@@ -2242,6 +2301,8 @@ module pni_tb;
       if (latency_max != LATENCY)
         fail($sformatf("latency %0d cycles, expected %0d", latency_max, LATENCY));
     end
+    if (tap_unknown_captures != 0)
+      fail("bench: MBIST_STATUS captured at an undecided time");
     if (checked_beats < 256)
       fail($sformatf("only %0d valid beats were compared with the model", checked_beats));
     $display("beats compared %0d, gaps %0d, beats over an undefined frame %0d, mismatches %0d",
@@ -2257,7 +2318,6 @@ module pni_tb;
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    quiet_bus = $test$plusargs("quiet_bus");
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     watchdog_ns = 400000.0;
