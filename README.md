@@ -4,21 +4,29 @@ Kestrel-PNI is the phase-noise and IQ impairment injector of one RF channel of a
 
 ![placed partition](runs/images/pni_part_place.png)
 
-The design is **not signed off**. It has been taken through placement at both levels, and the open items are listed in `signoff/pending` and in the run table.
+The design is **not signed off**. Both levels have been taken through placement; the open items are in `signoff/pending` and in the table below.
 
 ## Targets and results
 
+Figures come from the runs in `runs/README.rst`, where each names its commit. Placement figures are at the slow corner with ideal clocks, scan flops, clock gates, 5% OCV and 30 ps setup uncertainty.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C | 1.0 GHz | partition placed: see run table | runs/README.rst |
-| I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles, equal on every beat | bench, every run |
-| throughput | 8 samples per cycle | 8.000 | bench `test=workload` |
-| partition utilization | 52% | see run table | runs/README.rst |
-| SLVT share of cells | at most 35% | 0% (LVT and RVT only so far) | synthesis |
-| cells in all | about 230,000 | 227,264 at first synthesis | doc/specification.rst |
-| scan chains within 2% | 4 per partition, 4 at the top | not stitched yet | open |
-| MBIST on every macro, final netlist | passing | RTL only | open |
-| static IR drop per rail | 2.0% top, 0.4% partition | not run yet | open |
+| core clock, partition placed | 1.0 GHz, WNS within 50 ps before routing | WNS −4.5 ps, TNS −33.6 ps | ci-1 (be43218) |
+| core clock, top placed | 1.0 GHz, WNS within 50 ps before routing | WNS −9.6 ps, TNS −13.0 ps | top-place-1 (073a3e4) |
+| I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off check (59b1be9) |
+| throughput | 8 samples per cycle | 8.000 | bench `workload` (59b1be9) |
+| partition utilization | 52% at the final database | 48.2% at placement | ci-1 |
+| die | 2:1, wider than tall | 494.64 x 247.32 um | top-place-1 |
+| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-place-1 |
+| SLVT share of cells | at most 35% | 0% at placement (LVT 18%, RVT 82%) | ci-1 |
+| cells in all | about 230,000 | 227,264 at first synthesis (`ENGINES` = 1) | doc/specification.rst |
+| scan chains | 4 a partition, 4 at the top, within 2% | not on the landed flow yet | open |
+| MBIST on every macro, final netlist | passing | RTL bench only; its MBIST run is open (`signoff/pending`) | open |
+| static IR drop per rail | 2.0% top, 0.4% partition | not run | open |
+| setup and hold in every mode, both corners | met | not run (no routed database yet) | open |
+
+What is closed: the specification, the reference model and bench (ten of eleven runs pass in sign-off's bench check), the full RTL at both levels, and both levels placed on their floorplans within 5% of the period. What is open: the bench's MBIST run, mutants and coverage, scan stitching, the clock trees, routing, GDS and every layout and timing check of sign-off.
 
 ## Layout of the repository
 
