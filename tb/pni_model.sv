@@ -30,11 +30,14 @@ package pni_model;
   localparam int ARRIVE_MIN = 5;
   localparam int ARRIVE_MAX = 12;
 
-  // MBIST bounds in clk edges from the falling tck edge in Update-IR
-  localparam int MBIST_START_MAX = 50;
-  localparam int MBIST_CYCLES = 700;
+  // MBIST in clk edges from the tck edge that leaves Update-IR
+  localparam int MBIST_START_MIN = 5;
+  localparam int MBIST_START_MAX = 7;
+  localparam int MBIST_CYCLES = 643;
+  localparam int MBIST_END_MIN = MBIST_START_MIN + MBIST_CYCLES;
   localparam int MBIST_END_MAX = MBIST_START_MAX + MBIST_CYCLES;
-  localparam int TAP_SYNC_MAX = 62;
+  // the status is read at least two tck cycles after the test ends
+  localparam int TAP_SYNC_MAX = 41;
 
   // timed register reads accept any value seen this many edges around the read
   localparam int TIMED_MARGIN = 4;
@@ -795,7 +798,7 @@ package pni_model;
       bit run_last;
       first = c0 + ARRIVE_MIN;
       last = c0 + ARRIVE_MAX;
-      if (mbist_active && c0 >= mbist_update_edge - 2) begin
+      if (mbist_active && c0 + ARRIVE_MAX >= mbist_update_edge + MBIST_START_MIN) begin
         r.mode = MODE_MBIST;
         return;
       end
@@ -975,13 +978,13 @@ package pni_model;
               slot_queue.push_back(r);
             end
             MODE_MBIST: begin
-              if (c0 < mbist_update_edge + MBIST_START_MAX) begin
-                note_error($sformatf("table read of 0x%04h at edge %0d may start before the MBIST", addr, c0));
+              if (c0 + ARRIVE_MIN < mbist_update_edge + MBIST_START_MAX) begin
+                note_error($sformatf("table read of 0x%04h at edge %0d may arrive before the MBIST", addr, c0));
                 r.value_any = 1;
               end else begin
                 r.exp_value.push_back(32'd0);
-                if (c0 + ARRIVE_MAX < mbist_update_edge + MBIST_CYCLES)
-                  r.not_before = mbist_update_edge + MBIST_CYCLES;
+                if (c0 + ARRIVE_MAX < mbist_update_edge + MBIST_END_MIN)
+                  r.not_before = mbist_update_edge + MBIST_END_MIN;
               end
             end
             default: begin
@@ -1091,7 +1094,7 @@ package pni_model;
       value = '0;
       if (mbist_active) begin
         if (c >= mbist_update_edge + MBIST_START_MAX + TAP_SYNC_MAX &&
-            c < mbist_update_edge + MBIST_CYCLES)
+            c < mbist_update_edge + MBIST_END_MIN)
           return 1;
         return 0;
       end

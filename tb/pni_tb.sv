@@ -465,7 +465,7 @@ module pni_tb;
     bit core_reset_recent;
     bit write_waiting;
     if (!aresetn) begin
-      if (axi_low_edges >= 2 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid ||
+      if (axi_low_edges >= 1 && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid ||
                                  s_axil_rvalid))
         fail("AXI4-Lite ready or valid high while aresetn is low");
       p_valid = 0;
@@ -675,6 +675,10 @@ module pni_tb;
 
   always @(posedge tck) begin
     if (trst_n) begin
+      if (tap_state == TAP_UPDATE_IR && tap_ir == IR_MBIST_START) begin
+        mbist_update_edge = cyc;
+        model.mbist_update(cyc);
+      end
       case (tap_state)
         TAP_CAPTURE_IR: tap_ir_shift = 4'b0001;
         TAP_SHIFT_IR: tap_ir_shift = {tdi, tap_ir_shift[3:1]};
@@ -712,13 +716,8 @@ module pni_tb;
 
   always @(negedge tck) begin
     if (trst_n) begin
-      if (tap_state == TAP_UPDATE_IR) begin
+      if (tap_state == TAP_UPDATE_IR)
         tap_ir = tap_ir_shift;
-        if (tap_ir == IR_MBIST_START) begin
-          mbist_update_edge = cyc;
-          model.mbist_update(cyc);
-        end
-      end
       if (tap_state == TAP_RESET)
         tap_ir = IR_IDCODE;
     end
@@ -1244,6 +1243,7 @@ module pni_tb;
   endtask
 
   task automatic power_on(input real low_ns);
+    #(0.1);
     release_all_resets(low_ns);
     wait_interface_ready();
   endtask
@@ -2084,8 +2084,7 @@ module pni_tb;
     end
 
     // engines stopped: a table read waits for the end of the test
-    tap_write_ir(IR_MBIST_START);
-    start = mbist_update_edge;
+    tap_start_mbist(start);
     while (cyc < start + 100)
       @(negedge aclk);
     reg_check(tone_addr($urandom_range(PARTITIONS - 1), 0, $urandom_range(TONES - 1), PHASE_FIELD));
@@ -2100,8 +2099,7 @@ module pni_tb;
 
     // engines running, with trst_n and a second start during the test
     setup_running(16);
-    tap_write_ir(IR_MBIST_START);
-    start = mbist_update_edge;
+    tap_start_mbist(start);
     fork
       begin
         while (cyc < start + 100)
@@ -2116,12 +2114,11 @@ module pni_tb;
         #(RESET_MIN_NS);
         trst_n = 1'b1;
         tap_move(1'b0);
-        tap_write_ir(IR_MBIST_START);
-        second = mbist_update_edge;
+        tap_start_mbist(second);
         tap_write_ir(IR_MBIST_STATUS);
         tap_check_status_low(8, 64'd0);
         tap_wait_edge(start + MBIST_END_MAX + TAP_SYNC_MAX - 30);
-        if (cyc + 40 >= second + MBIST_CYCLES)
+        if (cyc + 40 >= second + MBIST_END_MIN)
           fail("bench: status capture too late to tell a restarted test");
         tap_check_status(MBIST_PASS);
       end
@@ -2146,6 +2143,13 @@ module pni_tb;
     wait_interface_ready();
     tap_write_ir(IR_MBIST_STATUS);
     tap_check_status(64'd0);
+  endtask
+
+  // the TAP model takes the request on the same edge that ends tap_write_ir
+  task automatic tap_start_mbist(output longint at_edge);
+    tap_write_ir(IR_MBIST_START);
+    #(1.0);
+    at_edge = mbist_update_edge;
   endtask
 
   task automatic tap_idle_for(input int count);
