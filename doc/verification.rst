@@ -3,7 +3,7 @@ Kestrel-PNI verification
 
 The top-level testbench ``pni_tb`` holds one ``pni_top`` with its default
 parameters and checks it against the reference model in package
-``pni_model``. The model is written from the interface specification alone.
+``pni_model``. The model is written from *Kestrel-PNI interface* alone.
 It holds the tone tables, the staging registers and every core register,
 steps the engines one slot per ``clk`` edge and computes each output beat
 when its input beat is sampled. The sine table is built from its definition
@@ -30,13 +30,13 @@ The clocks are free running, with phases chosen so that no rising edge of
      - note
    * - ``clk``
      - ``+period_ns`` (1.0 ns)
-     - first rising edge at 0.25 ns
+     - First rising edge at 0.25 ns.
    * - ``aclk``
      - 2.001426 ns
-     - its phase to ``clk`` drifts by one ``clk`` period every 700 cycles
+     - Its phase to ``clk`` drifts by one ``clk`` period every 700 ``aclk`` cycles.
    * - ``tck``
      - 20.0074 ns
-     - stopped only in the ``trst_n`` test
+     - Stopped only in the ``trst_n`` test.
 
 Inputs are driven on the falling edge of their own clock. Outputs are
 sampled before the next rising edge, so a value sampled there is the value
@@ -57,33 +57,33 @@ Checks in every run
    * - signal
      - check
    * - ``m_axis_iq_tvalid``
-     - equal to the model in every cycle; low for beats sampled before E+5
+     - Equal to the model in every cycle, and low for beats sampled before E+5.
    * - ``m_axis_iq_tdata``
-     - equal to the model on every valid beat; zero whenever valid is low
+     - Equal to the model on every valid beat, and zero whenever valid is low.
    * - BVALID, RVALID
-     - held with BRESP, RRESP and RDATA unchanged until their ready; never
-       without an access in progress
+     - Held with BRESP, RRESP and RDATA unchanged until their ready, and
+       never raised without an access in progress.
    * - AWREADY, WREADY
-     - once high, high until their handshake, unless a core reset or a read
-       handshake comes between
+     - Once high, high until their handshake, unless a core reset or a read
+       handshake comes between.
    * - handshakes
-     - no AW, W or AR handshake between the start of an access and the
-       handshake of its response; no read taken while a write waits, unless
-       the write is taken in the same cycle
+     - No AW, W or AR handshake between the start of an access and the
+       handshake of its response. No read is taken while a write waits,
+       unless the write is taken in the same cycle.
    * - responses
      - BRESP, RRESP and RDATA as the model gives them, including DECERR,
-       SLVERR and the value of table reads at the slot of their tone
+       SLVERR and the value of table reads at the slot of their tone.
    * - table access timing
-     - no response before the slot of the tone while the engines run, nor
-       before the end of a running MBIST
+     - No response before the slot of the tone while the engines run, nor
+       before the end of a running MBIST.
    * - readies in reset
-     - AWREADY, WREADY and ARREADY low while ``rst_n`` is low; every ready
-       and valid output low while ``aresetn`` is low
+     - AWREADY, WREADY and ARREADY low while ``rst_n`` is low, and every
+       ready and valid output low while ``aresetn`` is low.
    * - ``tdo_oe``
-     - high exactly in Shift-IR and Shift-DR; low while ``trst_n`` is low
+     - High exactly in Shift-IR and Shift-DR, and low while ``trst_n`` is low.
    * - ``tdo``
-     - in Shift-IR and Shift-DR the bit the TAP model expects; neither
-       ``tdo`` nor ``tdo_oe`` changes on a rising edge of ``tck``
+     - In Shift-IR and Shift-DR the bit the TAP model expects. Neither
+       ``tdo`` nor ``tdo_oe`` changes on a rising edge of ``tck``.
 
 Tolerances
 ----------
@@ -98,25 +98,26 @@ and nothing more.
    * - case
      - accepted
    * - outputs after ``rst_n`` falls
-     - not judged for 24 ``clk`` edges, then low until E+16
+     - Not judged for 24 ``clk`` edges, then low until E+16.
    * - readies after ``rst_n`` falls
-     - low from 20 ns after the fall
+     - Low from 20 ns after the fall.
    * - AXI4-Lite outputs after ``aresetn`` falls
-     - low from the second ``aclk`` edge
+     - Low from the first ``aclk`` edge.
    * - table access while the engines run
-     - arrival 5 to 12 ``clk`` edges after the handshake; a read whose slot
-       falls in that window may return the word of either frame
+     - Arrival 5 to 12 ``clk`` edges after the handshake. A read whose slot
+       falls in that window may return the word of either frame.
    * - FRAME
-     - any frame number seen from the handshake to the response
+     - Any frame number seen from the handshake to the response.
    * - STATUS and APPLY.pending
-     - any value held within 4 ``clk`` edges of the read
+     - Any value held within 4 ``clk`` edges of the read.
    * - MBIST
-     - start within 50 ``clk`` edges of the falling ``tck`` edge in
-       Update-IR, end 700 cycles after the start, status in the TAP 62
-       edges later; frames that overlap the test are not compared
+     - Each partition starts 5 to 7 ``clk`` edges after the ``tck`` edge
+       that leaves Update-IR and ends 643 cycles later. The TAP shows the
+       status two ``tck`` cycles (41 edges) after the end. Frames that
+       overlap the test are not compared.
    * - access after a reset
-     - accepted exactly at A+3 after ``aresetn``; within 12 ``aclk``
-       cycles of E after ``rst_n``
+     - Accepted exactly at A+3 after ``aresetn``, and within 12 ``aclk``
+       cycles of E after ``rst_n``.
 
 Runs
 ----
@@ -144,7 +145,8 @@ simulator adds ``+period_ns=1``.
    * - ``retune``
      - PHASE, FREQ, AMP, PHASE_STAGED with FREQ, and reads of each, while
        the engines run, issued where the slot of the tone lies outside the
-       arrival window. The staging register is replaced by a second write,
+       arrival window, then accesses whose slot lies just before or just
+       after that window. The staging register is replaced by a second write,
        left alone by a FREQ write to another tone, merged by a FREQ write
        to its tone, and reads 0 after the merge, also through the broadcast
        window.
@@ -201,16 +203,16 @@ simulator adds ``+period_ns=1``.
 Reading of the specification
 ----------------------------
 
-The bench takes these readings where the specification leaves a choice:
+The bench takes these readings where the specification leaves a choice.
 
-* lane k uses the lane registers of partition k;
-* a FREQ write with the engines stopped also merges a staged phase;
-* a read and a write waiting in the same cycle may both be taken in that
-  cycle, as long as the read returns the written value;
-* the response to a write to a read-only register is not checked;
-* a read of PHASE_STAGED while the register holds another tone is not
-  checked;
-* the phase words of tones read within two frames before a core reset are
+* Lane k uses the lane registers of partition k.
+* A FREQ write with the engines stopped also merges a staged phase.
+* A read and a write waiting in the same cycle may both be taken in that
+  cycle, as long as the read returns the written value.
+* The response to a write to a read-only register is not checked.
+* A read of PHASE_STAGED while the register holds another tone is not
+  checked.
+* The phase words of tones read within two frames before a core reset are
   taken as unknown, since their write-back may have been cut.
 
 Known weaknesses
@@ -219,6 +221,8 @@ Known weaknesses
 * The frame counter is never taken through its wrap of 65,536 frames.
 * Table writes whose slot falls inside the arrival window are not issued, so
   the choice between the two frames is not checked for writes.
+* The slot of a tone is seen only through the arrival window, so a slot
+  that moves by a cycle or two inside the slack of that window passes.
 * The MBIST fail bits are only seen at 0, since no memory fault is injected.
 * Outputs are not judged for 24 cycles after ``rst_n`` falls.
 * ``scan_en``, ``test_mode`` and ``scan_out`` are not exercised, because
@@ -226,3 +230,34 @@ Known weaknesses
 * Reset pulses shorter than the minimum are not applied.
 * The three clocks keep nearly fixed ratios, so crossings see the phases
   that the slow drift of ``aclk`` and ``tck`` reaches.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check passes at both levels (commit f91c8b0), with these
+survivors. Each needs a better test rather than a change of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no run fails
+   * - ``pni_engine`` ``s3_staged[8]`` stuck at 0
+     - the staged phase is only seen through the sine, which reads bits
+       31:16; a read of PHASE after the merge would show it
+   * - ``pni_tap`` bypass capture state inverted
+     - no run shifts the bypass register straight after Capture-DR with a
+       pattern that shows the captured 0
+   * - ``pni_mbist_ctl`` status kept through a core reset
+     - the status follows the partitions' flags, which the reset clears, a
+       few cycles later; the TAP reads it only after its synchronizers
+   * - ``pni_engine`` read enable stuck on
+     - it only reads the two-port memory while idle, and nothing uses the
+       data
+   * - ``pni_mbist`` first element taken as a write everywhere
+     - no memory fault is injected, so a March C- that writes instead of
+       reading still ends with done and no fail
+   * - ``pni_part`` frame-end flag pipeline reset value, strobe reset
+     - a spurious strobe right after reset carries a zero partial phase,
+       which equals the true one

@@ -49,7 +49,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: sign-off function checks of both levels (lock, design, bench), the partition's flow through global placement with its checks, `signoff --early` on both levels, the floorplan check and the four-state check |
+| `make check` | the test command: sign-off function checks of both levels (lock, design, bench, mutants), the partition's flow through placement with its checks, `signoff --early` on both levels, the floorplan check and the four-state check |
 | `make part` | the partition from synthesis through placement |
 | `make top` | the top from synthesis through placement |
 
