@@ -1972,6 +1972,18 @@ module pni_tb;
     release_all_resets(RESET_MIN_NS);
   endtask
 
+  // no table word changes through the resets, the engines being stopped
+  int reset_all_tones [4] = '{0, 5, 32, 63};
+
+  task automatic check_reset_all_tones();
+    int p;
+    p = $urandom_range(PARTITIONS - 1);
+    for (int e = 0; e < ENGINES; e++)
+      foreach (reset_all_tones[i])
+        for (int f = PHASE_FIELD; f <= AMP_FIELD; f++)
+          reg_check(tone_addr(p, e, reset_all_tones[i], f));
+  endtask
+
   task automatic test_reset_all();
     int duration;
     int count;
@@ -1982,7 +1994,12 @@ module pni_tb;
     tap_to_idle();
     reg_read(ADDR_ID, value);
     duration = int'(r_aedge - ar_hs_aedge);
-    reg_write(tone_addr(BROADCAST, 0, 5, AMP_FIELD), random_amp(1'b0));
+    for (int e = 0; e < ENGINES; e++)
+      foreach (reset_all_tones[i]) begin
+        reg_write(tone_addr(BROADCAST, e, reset_all_tones[i], PHASE_FIELD), $urandom());
+        reg_write(tone_addr(BROADCAST, e, reset_all_tones[i], FREQ_FIELD), $urandom());
+        reg_write(tone_addr(BROADCAST, e, reset_all_tones[i], AMP_FIELD), random_amp(1'b0));
+      end
     for (int offset = 0; offset <= duration + 2; offset++) begin
       longint start;
       case (offset % 4)
@@ -2002,7 +2019,7 @@ module pni_tb;
           ar_req = 1;
         end
         default: begin
-          ar_req_addr = tone_addr($urandom_range(PARTITIONS - 1), 0, 5, AMP_FIELD);
+          ar_req_addr = tone_addr($urandom_range(PARTITIONS - 1), 0, reset_all_tones[offset % 4], AMP_FIELD);
           ar_req = 1;
         end
       endcase
@@ -2030,10 +2047,11 @@ module pni_tb;
       if (offset % 4 == 3) begin
         tap_to_idle();
         tap_check_idcode();
+        check_reset_all_tones();
       end
     end
     check_reset_values();
-    reg_check(tone_addr(BROADCAST, 0, 5, AMP_FIELD));
+    check_reset_all_tones();
     tap_write_ir(IR_MBIST_STATUS);
     tap_check_status(64'd0);
   endtask
