@@ -63,6 +63,26 @@ reached.
      - −
      - 494.64 x 247.32 um die, 22,581 own cells, 10.7% of the top's own area
 
+   * - part-final-1
+     - pni_part
+     - 8a0cbe2 (RTL), back-end flow next commit
+     - GDS
+     - +12.5 (SS, extracted)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 35,467 cells, 50.8%
+
+part-final-1 took the partition from placement to GDS and views in 55
+minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
+clock slew 15.8 ps at TT, no global-route overflow, no detailed-route
+violation after five passes. Sign-off's layout and timing groups passed
+on it; its full run failed structure (the four lockup latches need an
+allow entry, test_mode is unread), ir (VDD 1.218%, VSS 1.108% against
+0.4%, peaks at the macros), rtl (MBIST registers) and record. These are
+not yet in signoff/pending.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
