@@ -245,15 +245,13 @@ module pni_engine (
     s3_advanced <= s2_phase + s2_freq;
   end
 
-  logic        table_rsp_valid;
+  // the table answer is valid in the cycle of s3_take
   logic [31:0] table_rsp_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      table_rsp_valid <= 1'b0;
       table_rsp_data <= '0;
     end else begin
-      table_rsp_valid <= s2_take;
       if (s2_write) begin
         table_rsp_data <= 32'd0;
       end else if (s2_field == FIELD_PHASE) begin
@@ -266,8 +264,8 @@ module pni_engine (
     end
   end
 
-  assign rsp_valid = table_rsp_valid || staged_rsp_valid;
-  assign rsp_rdata = table_rsp_valid ? table_rsp_data : (staged_rsp_valid ? staged_rsp_data : 32'd0);
+  assign rsp_valid = s3_take || staged_rsp_valid;
+  assign rsp_rdata = s3_take ? table_rsp_data : (staged_rsp_valid ? staged_rsp_data : 32'd0);
 
   // write-back: the written field replaces its half, the other half keeps its own value
   logic        write_phase;

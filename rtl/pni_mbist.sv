@@ -105,18 +105,19 @@ module pni_mbist #(
   assign sp_wdata   = {21{write_bit}};
 
   // read check pipeline, three stages from issue to capture
-  logic [2:0] check;
-  logic [2:0] expected;
+  // the macro controls above are its first stage
+  logic [2:1] check;
+  logic [2:1] expected;
   logic [2:0] final_op;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check    <= 3'b000;
-      expected <= 3'b000;
+      check    <= 2'b00;
+      expected <= 2'b00;
       final_op <= 3'b000;
     end else begin
-      check    <= {check[1:0], running && !op_write};
-      expected <= {expected[1:0], op_data};
+      check    <= {check[1], read_en};
+      expected <= {expected[1], write_bit};
       final_op <= {final_op[1:0], running && last_op};
     end
   end

@@ -54,7 +54,23 @@ module pni_part_cfg #(
       shadow[4] <= 16'h0000;
       shadow[5] <= 16'h0000;
     end else if (lane_write) begin
-      shadow[lane_index] <= req_wdata[15:0];
+      for (int index = 0; index < 6; index++) begin
+        if (lane_index == 3'(index)) begin
+          shadow[index] <= req_wdata[15:0];
+        end
+      end
+    end
+  end
+
+  // read selection, over the six registers only
+  logic [15:0] shadow_read;
+
+  always_comb begin
+    shadow_read = '0;
+    for (int index = 0; index < 6; index++) begin
+      if (lane_index == 3'(index)) begin
+        shadow_read = shadow[index];
+      end
     end
   end
 
@@ -111,7 +127,7 @@ module pni_part_cfg #(
       local_error <= 1'b0;
     end else begin
       local_valid <= req_valid && (to_lane || !engine_known);
-      local_rdata <= (to_lane && lane_known && !req_write) ? {16'd0, shadow[lane_index]} : 32'd0;
+      local_rdata <= (to_lane && lane_known && !req_write) ? {16'd0, shadow_read} : 32'd0;
       local_error <= to_lane ? !lane_known : !engine_known;
     end
   end

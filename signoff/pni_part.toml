@@ -66,3 +66,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put into the placed netlist by the project's own scripts"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain leaves the partition through a DLLx1 lockup latch, so the top's first flop after it keeps a full half period of hold"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the interface gives the partition a test_mode pin, but the partition has no reset synchronizer or asynchronous-reset flop for it to act on"
