@@ -140,6 +140,17 @@ part-clean:
 
 include flow/pni_top.mk
 
+# bump feed points for the top's drop analysis, from its power grid
+TOP_BUMPS := signoff/pni_top.power.toml
+.PHONY: top-bumps signoff
+top-bumps: $(TOP_DIR)/2_4_pdn.odb
+	BUMP_ODB=$(TOP_DIR)/2_4_pdn.odb BUMP_OUT=$(TOP_BUMPS) \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/gen_bumps.tcl
+
+# both levels to GDS, the sign-off command on each, then the project's checks
+signoff:
+	scripts/signoff_all.sh
+
 # the test command of CI
 check:
 	scripts/check_all.sh

@@ -423,8 +423,10 @@ falls in that window, the access may be carried out in that frame or in
 the next; otherwise the first slot after arrival is used.
 
 Only one access is in progress at a time. If a read and a write are both
-waiting in the same ``aclk`` cycle, the write is taken first, so a read of
-the same address returns the written value.
+waiting in the same ``aclk`` cycle, all three handshakes can complete in that
+cycle, but the write is carried out first and the read is held until the
+write response has been taken. A read of the same address therefore returns
+the written value.
 
 While MBIST runs in a partition, table accesses to it wait until the test
 has ended. March C- leaves every table word zero.

@@ -74,10 +74,10 @@ PATCH
 }
 
 # sign-off function checks of both levels, side by side
-signoff run signoff/pni_part.toml --only lock,design,bench,mutants --out "$out/signoff_part_function" -j 4 \
+signoff run signoff/pni_part.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_part_function" -j 4 \
   >"$out/signoff_part_function.log" 2>&1 &
 part_function=$!
-signoff run signoff/pni_top.toml --only lock,design,bench,mutants --out "$out/signoff_top_function" -j 4 \
+signoff run signoff/pni_top.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_top_function" -j 4 \
   >"$out/signoff_top_function.log" 2>&1 &
 top_function=$!
 

@@ -1,4 +1,4 @@
-include = "signoff/pni_top.limits.toml"
+include = ["signoff/pni_top.limits.toml", "signoff/pni_top.power.toml"]
 design = "design.json"
 patience = 4
 
