@@ -39,7 +39,7 @@ $(PART_OPENROAD) $(1) >$(PART_DIR)/logs/$(2).log 2>&1 || { tail -n 30 $(PART_DIR
 endef
 
 export FLOW_HOME PART PART_DIR NUM_THREADS PLATFORM_DIR
-export PART_LIBS PART_SEQ_LIBS PART_MACROS PART_MACRO_LIBS
+export PART_LIBS PART_SEQ_LIBS PART_MACROS PART_MACRO_LIBS PART_REPAIR_LIBS PART_REPAIR_LEFS
 export PART_TECH_LEF PART_CELL_LEFS PART_MACRO_LEFS PART_VT_TAG
 export SYNTH_PERIOD_PS SYNTH_CLOCK_GATE SYNTH_GATE_MIN_FLOPS SYNTH_DONT_USE
 export FLOOR_UTILIZATION FLOOR_GROWTH FLOOR_MARGIN_UM FLOOR_TAP_DISTANCE_UM
@@ -48,7 +48,8 @@ export PLACE_DENSITY PLACE_TIE_GROUP PLACE_SDC
 
 PART_LOAD := flow/load.tcl
 PART_SDC := $(wildcard flow/sdc/$(PART)_*.sdc)
-PART_KIT = "PLATFORM_DIR=$(PLATFORM_DIR)" "PART_VT=$(PART_VT)" $(if $(findstring 1_synth,$@),,NUM_THREADS=$(NUM_THREADS))
+PART_KIT = "PLATFORM_DIR=$(PLATFORM_DIR)" "PART_VT=$(PART_VT)" \
+  $(if $(findstring 1_synth,$@),,"PART_REPAIR_VT=$(PART_REPAIR_VT)" NUM_THREADS=$(NUM_THREADS))
 
 part: part-place
 part-synth: $(PART_DIR)/1_synth.v
@@ -139,6 +140,9 @@ part-clean:
 # top level
 
 include flow/pni_top.mk
+
+# the project's own checks of the final databases
+include flow/checks_layout.mk
 
 # bump feed points for the top's drop analysis, from its power grid
 TOP_BUMPS := signoff/pni_top.power.toml

@@ -1,5 +1,6 @@
 source flow/corners.tcl
 open_stage 4_1_stitch
+free_repair_vt
 read_mode_sdc $::env(CTS_SDC)
 
 set db [ord::get_db]

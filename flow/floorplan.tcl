@@ -1,7 +1,7 @@
 source flow/load.tcl
 
 read_lef $::env(PART_TECH_LEF)
-foreach lef [concat $::env(PART_CELL_LEFS) $::env(PART_MACRO_LEFS)] {
+foreach lef [concat $::env(PART_CELL_LEFS) $::env(PART_REPAIR_LEFS) $::env(PART_MACRO_LEFS)] {
   read_lef $lef
 }
 read_verilog $out/1_synth.v

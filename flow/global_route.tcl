@@ -1,5 +1,6 @@
 source flow/corners.tcl
 open_stage 4_cts
+free_repair_vt
 set ::clock_tree_built 1
 read_mode_sdc $::env(ROUTE_SDC)
 

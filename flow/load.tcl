@@ -3,7 +3,7 @@ set out $::env(PART_DIR)
 set platform $::env(PLATFORM_DIR)
 
 source $platform/liberty_suppressions.tcl
-foreach lib [concat $::env(PART_SEQ_LIBS) $::env(PART_LIBS) $::env(PART_MACRO_LIBS)] {
+foreach lib [concat $::env(PART_SEQ_LIBS) $::env(PART_LIBS) $::env(PART_REPAIR_LIBS) $::env(PART_MACRO_LIBS)] {
   read_liberty $lib
 }
 
@@ -11,6 +11,13 @@ proc design_settings {} {
   source $::platform/setRC.tcl
   # no flop without a scan twin, and the kit's own bars
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}]
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
+
+# the repair after the clock tree may swap to SLVT, still never to the bars
+proc free_repair_vt {} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 }
 
 proc open_stage {name} {

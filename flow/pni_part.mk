@@ -13,6 +13,11 @@ PART_VT_TAG := $(patsubst %VT,%,$(PART_VT))
 PART_LIB_GROUPS := AO INVBUF OA SIMPLE
 PART_LIBS := $(foreach vt,$(PART_VT),$(wildcard $(addprefix $(PART_LIB_DIR)/asap7sc7p5t_,$(addsuffix _$(vt)_SS_nldm_2*.lib.gz,$(PART_LIB_GROUPS)))))
 PART_SEQ_LIBS := $(foreach vt,$(PART_VT),$(PART_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+# SLVT is loaded for the timing repair after the clock tree only, which
+# swaps a cell to it where a path needs it; synthesis and placement never use it
+PART_REPAIR_VT := SLVT
+PART_REPAIR_LIBS := $(wildcard $(addprefix $(PART_LIB_DIR)/asap7sc7p5t_,$(addsuffix _$(PART_REPAIR_VT)_SS_nldm_2*.lib.gz,$(PART_LIB_GROUPS))))
+PART_REPAIR_LEFS := $(PART_LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(PART_REPAIR_VT))_1x_220121a.lef
 PART_MACROS := fakeregfile_64x64 fakeram7_64x21
 PART_MACRO_LIBS := $(foreach macro,$(PART_MACROS),$(PART_LIB_DIR)/$(macro).lib)
 PART_TECH_LEF := $(PART_LEF_DIR)/asap7_tech_1x_201209.lef
@@ -62,7 +67,7 @@ $(PART_DIR)/4_1_stitch.odb: $(PART_DIR)/stamps/4_1_stitch.stamp
 # the fast corner's views and the first threshold's buffers for the tree;
 # hold is repaired to 15 ps, since the placed copies need 10 at the top and
 # extraction took another 5 from the global-route estimate
-PART_FAST_LIBS := $(subst _SS_,_FF_,$(PART_SEQ_LIBS) $(PART_LIBS))
+PART_FAST_LIBS := $(subst _SS_,_FF_,$(PART_SEQ_LIBS) $(PART_LIBS) $(PART_REPAIR_LIBS))
 CTS_BUFFERS := $(foreach size,4 8 12,BUFx$(size)_ASAP7_75t_$(firstword $(PART_VT_TAG)))
 CTS_HOLD_MARGIN_PS := 15
 CTS_SDC := $(PLACE_SDC)
@@ -130,7 +135,7 @@ $(PART_DIR)/final.def $(PART_DIR)/final.v: $(PART_DIR)/final.odb
 # file is written there with paths relative to it
 $(PART_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(PART_TECH_LEF) $(PART_CELL_LEFS) $(PART_MACRO_LEFS) --reference-dir $(PART_DIR)
+	  --lef-files $(PART_TECH_LEF) $(PART_CELL_LEFS) $(PART_REPAIR_LEFS) $(PART_MACRO_LEFS) --reference-dir $(PART_DIR)
 
 $(PART_DIR)/stamps/6_gds.stamp: $(PART_DIR)/final.def $(PART_DIR)/klayout.lyt
 $(PART_DIR)/stamps/6_gds.stamp: STAGE_INPUTS = $(PART_DIR)/final.def $(PART_DIR)/klayout.lyt \

@@ -19,7 +19,7 @@ PART_VIEWS := $(PART_DIR)/views
 PART_VIEW_ODB ?= $(PART_DIR)/3_place.odb
 PART_VIEW_SDC ?= flow/sdc/$(PART)_func.sdc
 PART_VIEW_CORNERS := slow typical fast
-view_libs = $(foreach vt,$(PART_VT),\
+view_libs = $(foreach vt,$(PART_VT) $(PART_REPAIR_VT),\
   $(foreach group,$(PART_LIB_GROUPS),$(firstword $(sort $(wildcard $(PART_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz)))) \
   $(PART_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 PART_VIEW_LIBS_slow = $(call view_libs,SS)
