@@ -1,9 +1,16 @@
-# holds a placed database to the floorplan targets of its level
-# usage: openroad -exit -no_init scripts/check_floorplan.tcl  (env: CHECK_ODB, CHECK_LEVEL, CHECK_MK)
+# usage: openroad -exit -no_init scripts/check_floorplan.tcl
+# (env: CHECK_ODB, CHECK_LEVEL, CHECK_MK, and CHECK_STAGE=final for a routed database)
 
 set odb $::env(CHECK_ODB)
 set level $::env(CHECK_LEVEL)
 set settings_file $::env(CHECK_MK)
+set stage placed
+if {[info exists ::env(CHECK_STAGE)]} {
+  set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {placed final}} {
+  error "CHECK_STAGE must be placed or final"
+}
 
 read_db $odb
 set block [ord::get_db_block]
@@ -50,6 +57,8 @@ if {$level eq "part"} {
 } else {
   error "level must be part or top"
 }
+set keepout_um 40.0
+set channel_limit_um 12.0
 
 set core [$block getCoreArea]
 set core_x1 [um [$core xMin]]
@@ -81,8 +90,22 @@ if {$level eq "part"} {
   result [expr {abs($planned - $utilization_target) < 0.01}] utilization_setting \
     "flow sizes the core for [format %.1f $planned]% against the target of $utilization_target%"
 }
-result [expr {$utilization <= $utilization_target}] utilization \
-  "[format %.2f $utilization]% of the core (limit $utilization_target%)"
+if {$stage eq "final" && $level eq "part"} {
+  # the specification sizes the outline for 52% with the tree and repair
+  # allowed for, and the floorplan rounds the core side up to whole steps of
+  # eight rows (2.16 um); a final database on target therefore lies between
+  # 52% of a core one step smaller a side and 52% itself
+  set step [expr {8 * [um [[[lindex [$block getRows] 0] getSite] getHeight]]}]
+  set width [expr {$core_x2 - $core_x1}]
+  set height [expr {$core_y2 - $core_y1}]
+  set least [expr {$utilization_target * ($width - $step) * ($height - $step) / ($width * $height)}]
+  result [expr {$utilization >= $least && $utilization <= $utilization_target}] utilization \
+    [format "%.2f%% of the core (%.2f%% to %.1f%%, the core being rounded up by at most %.2f um a side)" \
+      $utilization $least $utilization_target $step]
+} else {
+  result [expr {$utilization <= $utilization_target}] utilization \
+    "[format %.2f $utilization]% of the core (limit $utilization_target%)"
+}
 
 # pin sides: name pattern and the edge it must sit on
 proc edge_of {bterm} {
@@ -147,7 +170,7 @@ foreach rule $rules {
     if {$where eq "east" && $x < $die_x2 / 2} {
       set ok 0
     }
-    if {$where eq "below_keepout" && $y > $die_y2 - 40.0} {
+    if {$where eq "below_keepout" && [um [[$bterm getBBox] yMax]] > $die_y2 - $keepout_um} {
       set ok 0
     }
     if {!$ok} {
@@ -223,49 +246,122 @@ if {$level eq "part"} {
 }
 result [expr {[llength $macro_faults] == 0}] macros "$macro_count macros: [lrange $macro_faults 0 5]"
 
-# signal wiring above the level's top layer
-set high_wires 0
+# wiring by layer
+# every signal shape, wire or via, at or below the level's top layer, and at
+# the top no shape on M1 to M7 over the keep-out
+proc routing_level {layer} {
+  if {$layer eq "NULL"} {
+    return 0
+  }
+  return [$layer getRoutingLevel]
+}
+
+proc via_levels {via} {
+  return [list [routing_level [$via getBottomLayer]] [routing_level [$via getTopLayer]]]
+}
+
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set keep_x1 [expr {[$die xMax] - round($keepout_um * $dbu)}]
+set keep_y1 [expr {[$die yMax] - round($keepout_um * $dbu)}]
+set keep_level 7
+set high_nets {}
+set keepout_shapes {}
+set routed_nets 0
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+
+proc in_keepout {box} {
+  global keep_x1 keep_y1 level
+  return [expr {$level eq "top" && [$box xMax] > $keep_x1 && [$box yMax] > $keep_y1}]
+}
+
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
+  set signal [expr {[$net getSigType] ni {POWER GROUND}}]
+  set high 0
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
+  if {$wire ne "NULL"} {
+    incr routed_nets
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+      while {[$path_iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [via_levels $via] low upper
+        } else {
+          set low [routing_level [$shape getTechLayer]]
+          set upper $low
+        }
+        if {$upper > $top_level} {
+          set high 1
+        }
+        if {$low <= $keep_level && [in_keepout [$shape getBox]]} {
+          lappend keepout_shapes "[$net getName] wire"
+        }
+      }
+    }
   }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {1} {
-    set op [$decoder next]
-    if {$op == 9} {
-      break
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lassign [via_levels $via] low upper
+      } else {
+        set low [routing_level [$box getTechLayer]]
+        set upper $low
+      }
+      if {$upper > $top_level} {
+        set high 1
+      }
+      if {$low <= $keep_level && [in_keepout $box]} {
+        lappend keepout_shapes "[$net getName] special wire"
+      }
     }
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-      incr high_wires
-      break
-    }
+  }
+  if {$signal && $high} {
+    lappend high_nets [$net getName]
   }
 }
-result [expr {$high_wires == 0}] routing_layers "$high_wires signal nets with wiring above $top_layer"
+if {$stage eq "final"} {
+  result [expr {$routed_nets > 0}] routed "$routed_nets nets with routed wiring"
+}
+result [expr {[llength $high_nets] == 0}] routing_layers \
+  "[llength $high_nets] signal nets with wiring above $top_layer: [lrange $high_nets 0 4]"
 
 # keep-out and channels at the top
 if {$level eq "top"} {
-  set keep_x1 [expr {$die_x2 - 40.0}]
-  set keep_y1 [expr {$die_y2 - 40.0}]
+  set planned [setting TOP_KEEPOUT_UM]
+  result [expr {$planned >= $keepout_um}] keepout_setting \
+    "flow keeps out $planned um against the required $keepout_um um"
   set inside {}
   foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[um [$box xMax]] > $keep_x1 + 0.001 && [um [$box yMax]] > $keep_y1 + 0.001} {
+    if {[in_keepout [$inst getBBox]]} {
       lappend inside [$inst getName]
     }
   }
   result [expr {[llength $inside] == 0}] keepout_cells "[llength $inside] instances in the keep-out: [lrange $inside 0 5]"
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[routing_level [$box getTechLayer]] <= $keep_level && [in_keepout $box]} {
+          lappend keepout_shapes "[$bterm getName] pin"
+        }
+      }
+    }
+  }
+  result [expr {[llength $keepout_shapes] == 0}] keepout_shapes \
+    "[llength $keepout_shapes] shapes on M1 to M7 in the keep-out: [lrange [lsort -unique $keepout_shapes] 0 5]"
   set covered {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[um [$box xMin]] <= $keep_x1 + 0.001 && [um [$box yMin]] <= $keep_y1 + 0.001 \
-        && [um [$box xMax]] >= $die_x2 - 0.001 && [um [$box yMax]] >= $die_y2 - 0.001} {
+    if {[$box xMin] <= $keep_x1 && [$box yMin] <= $keep_y1 && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
       lappend covered [[$box getTechLayer] getName]
     }
   }
@@ -276,8 +372,12 @@ if {$level eq "top"} {
     }
   }
   result [expr {[llength $missing] == 0}] keepout_layers "layers without a routing blockage over the keep-out: $missing"
+  # the floorplan makes the width exactly twice the height, so only a
+  # database unit of rounding is allowed
   set ratio [expr {$die_x2 / $die_y2}]
-  result [expr {abs($ratio - 2.0) < 0.01}] outline "die [format %.2f $die_x2] x [format %.2f $die_y2] um, ratio [format %.3f $ratio]"
+  set excess [expr {[$die dx] - 2 * [$die dy]}]
+  result [expr {abs($excess) <= 1}] outline \
+    "die [format %.3f $die_x2] x [format %.3f $die_y2] um, ratio [format %.4f $ratio]"
 
   # channels between neighbouring partitions
   set boxes {}
@@ -311,7 +411,8 @@ if {$level eq "top"} {
       }
     }
   }
-  result [expr {$widest <= 12.0}] channels "widest channel between partitions [format %.2f $widest] um (limit 12)"
+  result [expr {$widest <= $channel_limit_um}] channels \
+    "widest channel between partitions [format %.2f $widest] um (limit [format %g $channel_limit_um])"
   set mirrored_wrong {}
   foreach a $boxes {
     lassign $a x1 y1 x2 y2 orient name
@@ -321,16 +422,38 @@ if {$level eq "top"} {
     }
   }
   result [expr {[llength $mirrored_wrong] == 0}] partition_orientation "north row MX, south row R0: $mirrored_wrong"
-}
 
-# scan chains are stitched after placement; before that there is nothing to hold
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+  # each copy's lane pins face its own trunk, and its phase, cfg and bist
+  # pins the middle channel
+  set facing_wrong {}
+  set facing_count 0
+  foreach a $boxes {
+    lassign $a x1 y1 x2 y2 orient name
+    set north [expr {($y1 + $y2) / 2 > $die_y2 / 2}]
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[string match lane_* $pin]} {
+        set want [expr {$north ? "N" : "S"}]
+      } elseif {[regexp {^(phase|cfg|bist)_} $pin]} {
+        set want [expr {$north ? "S" : "N"}]
+      } else {
+        continue
+      }
+      incr facing_count
+      set box [$iterm getBBox]
+      set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+      set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
+      set distances [list [list S [expr {$y - $y1}]] [list N [expr {$y2 - $y}]] [list W [expr {$x - $x1}]] [list E [expr {$x2 - $x}]]]
+      set edge [lindex [lsort -real -index 1 $distances] 0 0]
+      if {$edge ne $want} {
+        lappend facing_wrong "[string map {\\ {}} $name]/$pin on $edge"
+      }
+    }
   }
+  result [expr {$facing_count > 0 && [llength $facing_wrong] == 0}] partition_pins \
+    "[llength $facing_wrong] of $facing_count lane, phase, cfg and bist pins off their side: [lrange $facing_wrong 0 5]"
 }
-puts "NOTE chains: not checked here; chain lengths are checked once the chains are stitched ($scan_flops scan flops placed)"
 
 puts "check_floorplan $level: $failures failed"
 if {$failures > 0} {
