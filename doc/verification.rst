@@ -190,6 +190,15 @@ simulator adds ``+period_ns=1``.
        start do not disturb it, MBIST_STATUS 0 while running and done
        without fail for every macro after, tables read zero, the engines
        go on with them, and a core reset clears the status.
+   * - ``mbist_fault``
+     - One macro reads back a stuck bit. ``+stuck_regfile`` (two-port) or
+       ``+stuck_ram`` (single-port) names its partition as ``g_part[P]``,
+       and ``+stuck_bit`` and ``+stuck_value`` give the bit and its level.
+       The memory models read these plusargs themselves, so the fault lands
+       in the RTL and in the netlists alike. Two tests run through the TAP
+       with the engines stopped, each followed by a core reset. After each
+       test every macro shows done and the faulty macro alone shows fail,
+       and after each reset MBIST_STATUS reads 0.
    * - ``apply``
      - Updates at exactly three frames, a target replaced by an earlier and
        by a later one, a passed target that waits until replaced, a stop and
@@ -223,7 +232,8 @@ Known weaknesses
   the choice between the two frames is not checked for writes.
 * The slot of a tone is seen only through the arrival window, so a slot
   that moves by a cycle or two inside the slack of that window passes.
-* The MBIST fail bits are only seen at 0, since no memory fault is injected.
+* A run faults one macro with one stuck read bit, so MBIST is not shown to
+  find coupling or address faults.
 * Outputs are not judged for 24 cycles after ``rst_n`` falls.
 * ``scan_en``, ``test_mode`` and ``scan_out`` are not exercised, because
   ``scan_out`` differs between the RTL and the netlist.

@@ -624,6 +624,7 @@ module pni_tb;
   real trst_change_time = 0.0;
   int tap_unknown_captures = 0;
   longint mbist_update_edge = 0;
+  int stuck_macro = -1;
 
   initial begin
     #(5.111111);
@@ -692,6 +693,8 @@ module pni_tb;
             end
             IR_MBIST_STATUS: begin
               tap_dr_known = model.mbist_status(cyc, status);
+              if (stuck_macro >= 0 && status[2 * stuck_macro])
+                status[2 * stuck_macro + 1] = 1'b1;
               tap_dr = status;
               tap_dr_length = STATUS_BITS;
               if (!tap_dr_known)
@@ -2163,6 +2166,65 @@ module pni_tb;
     tap_check_status(64'd0);
   endtask
 
+  // the faulty macro is named by the same plusargs that the memory models read
+  function automatic int stuck_macro_from_plusargs();
+    string where;
+    int partition;
+    int unused;
+    if (!$value$plusargs("stuck_bit=%d", unused) || !$value$plusargs("stuck_value=%d", unused))
+      return -1;
+    if ($value$plusargs("stuck_regfile=%s", where) && $sscanf(where, "g_part[%d]", partition) == 1 &&
+        partition >= 0 && partition < PARTITIONS)
+      return 2 * ENGINES * partition;
+    if ($value$plusargs("stuck_ram=%s", where) && $sscanf(where, "g_part[%d]", partition) == 1 &&
+        partition >= 0 && partition < PARTITIONS)
+      return 2 * ENGINES * partition + 1;
+    return -1;
+  endfunction
+
+  task automatic check_fault_status();
+    logic [63:0] data_in;
+    logic [63:0] value;
+    data_in = {$urandom(), $urandom()};
+    tap_scan_dr(STATUS_BITS + 8, data_in, value);
+    for (int i = 0; i < MACROS; i++) begin
+      if (value[2 * i] !== 1'b1)
+        fail($sformatf("MBIST_STATUS done of macro %0d is %b after the test", i, value[2 * i]));
+      if (value[2 * i + 1] !== (i == stuck_macro))
+        fail($sformatf("MBIST_STATUS fail of macro %0d is %b, expected %0d (faulty macro %0d)", i,
+                       value[2 * i + 1], i == stuck_macro, stuck_macro));
+    end
+    if (value[STATUS_BITS +: 8] !== data_in[7:0])
+      fail($sformatf("MBIST_STATUS scan 0x%016h is not %0d bits long", value, STATUS_BITS));
+  endtask
+
+  task automatic test_mbist_fault();
+    longint start;
+    stuck_macro = stuck_macro_from_plusargs();
+    if (stuck_macro < 0) begin
+      fail("mbist_fault needs +stuck_bit, +stuck_value and +stuck_regfile or +stuck_ram naming g_part[P]");
+      return;
+    end
+    power_on(40.0);
+    stream_valid_percent = 80;
+    tap_to_idle();
+    tap_check_idcode();
+    tap_write_ir(IR_MBIST_STATUS);
+    tap_check_status(64'd0);
+
+    // the engines stay stopped, so the faulty word reaches no output
+    for (int round = 0; round < 2; round++) begin
+      tap_start_mbist(start);
+      tap_write_ir(IR_MBIST_STATUS);
+      tap_wait_edge(start + MBIST_END_MAX + TAP_SYNC_MAX);
+      check_fault_status();
+      pulse_core_reset(RESET_MIN_NS);
+      wait_interface_ready();
+      tap_write_ir(IR_MBIST_STATUS);
+      tap_check_status(64'd0);
+    end
+  endtask
+
   // the TAP model takes the request on the same edge that ends tap_write_ir
   task automatic tap_start_mbist(output longint at_edge);
     tap_write_ir(IR_MBIST_START);
@@ -2360,6 +2422,7 @@ module pni_tb;
       "reset_tap": test_reset_tap();
       "reset_all": test_reset_all();
       "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
       "apply": test_apply();
       "soak": test_soak();
       default: fail($sformatf("unknown test %s", test_name));

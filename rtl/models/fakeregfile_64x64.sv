@@ -12,10 +12,31 @@ module fakeregfile_64x64 (
 
   logic [63:0] memory [64];
 
+  // fault injection for the bench, off unless +stuck_regfile is given
+  logic [63:0] stuck_set;
+  logic [63:0] stuck_clear;
+
+  initial begin
+    string path;
+    string where;
+    int bit_index;
+    int value;
+    stuck_set = '0;
+    stuck_clear = '0;
+    path = $sformatf("%m");
+    if ($value$plusargs("stuck_regfile=%s", where) && $value$plusargs("stuck_bit=%d", bit_index) &&
+        $value$plusargs("stuck_value=%d", value))
+      for (int i = 0; i + where.len() <= path.len(); i++)
+        if (path.substr(i, i + where.len() - 1) == where) begin
+          stuck_set = 64'(value != 0) << bit_index;
+          stuck_clear = 64'(value == 0) << bit_index;
+        end
+  end
+
   // a read and a write of one address on the same edge return the old word
   always_ff @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= (memory[raddr_in] & ~stuck_clear) | stuck_set;
     end
   end
 
