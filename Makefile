@@ -64,8 +64,9 @@ $(PART_DIR)/stamps/%.stamp: FORCE
 	@$(PART_STAMP) $@ $(STAGE_INPUTS) -- $(STAGE_SETTINGS) $(PART_KIT)
 
 # synthesis
-$(PART_DIR)/stamps/1_synth.stamp: STAGE_INPUTS = flow/synth.tcl $(PART_DESIGN) $(PART_RTL)
-$(PART_DIR)/stamps/1_synth.stamp: STAGE_SETTINGS = SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+# the design file's bench settings do not touch synthesis, only its file list
+$(PART_DIR)/stamps/1_synth.stamp: STAGE_INPUTS = flow/synth.tcl $(PART_RTL)
+$(PART_DIR)/stamps/1_synth.stamp: STAGE_SETTINGS = "PART_RTL=$(PART_RTL)" SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
   SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_GATE_MIN_FLOPS=$(SYNTH_GATE_MIN_FLOPS) \
   "SYNTH_DONT_USE=$(SYNTH_DONT_USE)"
 

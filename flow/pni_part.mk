@@ -114,9 +114,10 @@ $(PART_DIR)/5_2_route.odb: $(PART_DIR)/stamps/5_2_route.stamp
 # finish: fill, final database, netlist and GDS
 # fill of each threshold, since the placer matches a gap's fill to the
 # implant of the cells beside it
-FINISH_FILL_CELLS := $(foreach tag,$(PART_VT_TAG),\
+PART_ALL_VT_TAG := $(PART_VT_TAG) $(patsubst %VT,%,$(PART_REPAIR_VT))
+FINISH_FILL_CELLS := $(foreach tag,$(PART_ALL_VT_TAG),\
   $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(tag)))
-PART_CELL_GDS := $(foreach tag,$(PART_VT_TAG),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+PART_CELL_GDS := $(foreach tag,$(PART_ALL_VT_TAG),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
 $(PART_DIR)/stamps/6_final.stamp: $(PART_DIR)/5_2_route.odb
 $(PART_DIR)/stamps/6_final.stamp: STAGE_INPUTS = flow/finish.tcl flow/corners.tcl $(PART_LOAD) \
