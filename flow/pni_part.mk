@@ -134,9 +134,14 @@ $(PART_DIR)/final.def $(PART_DIR)/final.v: $(PART_DIR)/final.odb
 
 # the layout tool finds the LEFs from the DEF's folder, so the technology
 # file is written there with paths relative to it
-$(PART_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(PART_TECH_LEF) $(PART_CELL_LEFS) $(PART_REPAIR_LEFS) $(PART_MACRO_LEFS) --reference-dir $(PART_DIR)
+PART_GDS_LEFS := $(PART_TECH_LEF) $(PART_CELL_LEFS) $(PART_REPAIR_LEFS) $(PART_MACRO_LEFS)
+
+$(PART_DIR)/stamps/lyt.stamp: STAGE_INPUTS = $(PLATFORM_DIR)/KLayout/asap7.lyt
+$(PART_DIR)/stamps/lyt.stamp: STAGE_SETTINGS = "PART_GDS_LEFS=$(PART_GDS_LEFS)"
+
+$(PART_DIR)/klayout.lyt: $(PART_DIR)/stamps/lyt.stamp
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(PART_GDS_LEFS) --reference-dir $(PART_DIR)
 
 $(PART_DIR)/stamps/6_gds.stamp: $(PART_DIR)/final.def $(PART_DIR)/klayout.lyt
 $(PART_DIR)/stamps/6_gds.stamp: STAGE_INPUTS = $(PART_DIR)/final.def $(PART_DIR)/klayout.lyt \
