@@ -46,7 +46,7 @@ for target in check-floorplan-final check-chains check-flat-timing check-clocks 
   step "$target" make "$target" NUM_THREADS="$threads"
 done
 for target in check-floorplan-final-fault check-chains-fault check-flat-timing-fault \
-              check-clocks-fault check-vt-fault check-scan-shift-fault check-mbist-gates-fault \
+              check-clocks-fault check-vt-fault check-scan-shift-planted check-mbist-gates-planted mbist-power-planted \
               check-ir-load-fault; do
   step "$target" make "$target" NUM_THREADS="$threads"
 done
