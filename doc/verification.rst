@@ -191,14 +191,17 @@ simulator adds ``+period_ns=1``.
        without fail for every macro after, tables read zero, the engines
        go on with them, and a core reset clears the status.
    * - ``mbist_fault``
-     - One macro reads back a stuck bit. ``+stuck_regfile`` (two-port) or
-       ``+stuck_ram`` (single-port) names its partition as ``g_part[P]``,
-       and ``+stuck_bit`` and ``+stuck_value`` give the bit and its level.
-       The memory models read these plusargs themselves, so the fault lands
-       in the RTL and in the netlists alike. Two tests run through the TAP
-       with the engines stopped, each followed by a core reset. After each
-       test every macro shows done and the faulty macro alone shows fail,
-       and after each reset MBIST_STATUS reads 0.
+     - Every two-port macro reads back a stuck bit. ``+stuck_regfile``
+       (two-port) or ``+stuck_ram`` (single-port) makes faulty each macro
+       whose instance path contains its text, so ``u_table_phase`` names
+       the two-port macro of every partition and ``g_part[P]`` one
+       partition, and ``+stuck_bit`` and ``+stuck_value`` give the bit and
+       its level. The memory models read these plusargs themselves, so the
+       fault lands in the RTL and in the netlists alike. Two tests run
+       through the TAP with the engines stopped, each followed by a core
+       reset. After each test every macro shows done and exactly the faulty
+       macros show fail (macro 2p of every partition p), and after each
+       reset MBIST_STATUS reads 0.
    * - ``apply``
      - Updates at exactly three frames, a target replaced by an earlier and
        by a later one, a passed target that waits until replaced, a stop and

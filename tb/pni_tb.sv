@@ -624,7 +624,7 @@ module pni_tb;
   real trst_change_time = 0.0;
   int tap_unknown_captures = 0;
   longint mbist_update_edge = 0;
-  int stuck_macro = -1;
+  logic [MACROS-1:0] stuck_macros = '0;
 
   initial begin
     #(5.111111);
@@ -693,8 +693,9 @@ module pni_tb;
             end
             IR_MBIST_STATUS: begin
               tap_dr_known = model.mbist_status(cyc, status);
-              if (stuck_macro >= 0 && status[2 * stuck_macro])
-                status[2 * stuck_macro + 1] = 1'b1;
+              for (int i = 0; i < MACROS; i++)
+                if (stuck_macros[i] && status[2 * i])
+                  status[2 * i + 1] = 1'b1;
               tap_dr = status;
               tap_dr_length = STATUS_BITS;
               if (!tap_dr_known)
@@ -2166,20 +2167,37 @@ module pni_tb;
     tap_check_status(64'd0);
   endtask
 
-  // the faulty macro is named by the same plusargs that the memory models read
-  function automatic int stuck_macro_from_plusargs();
-    string where;
-    int partition;
-    int unused;
-    if (!$value$plusargs("stuck_bit=%d", unused) || !$value$plusargs("stuck_value=%d", unused))
-      return -1;
-    if ($value$plusargs("stuck_regfile=%s", where) && $sscanf(where, "g_part[%d]", partition) == 1 &&
-        partition >= 0 && partition < PARTITIONS)
-      return 2 * ENGINES * partition;
-    if ($value$plusargs("stuck_ram=%s", where) && $sscanf(where, "g_part[%d]", partition) == 1 &&
-        partition >= 0 && partition < PARTITIONS)
-      return 2 * ENGINES * partition + 1;
-    return -1;
+  function automatic bit text_in_path(string text, string path);
+    for (int i = 0; i + text.len() <= path.len(); i++)
+      if (path.substr(i, i + text.len() - 1) == text)
+        return 1;
+    return 0;
+  endfunction
+
+  // a macro is faulty when its plusarg's text is part of its instance path, as in the memory models
+  function automatic logic [MACROS-1:0] stuck_macros_from_plusargs();
+    logic [MACROS-1:0] stuck;
+    string regfile_text;
+    string ram_text;
+    bit regfile_given;
+    bit ram_given;
+    int bit_index;
+    int value;
+    string engine_path;
+    stuck = '0;
+    if (!$value$plusargs("stuck_bit=%d", bit_index) || !$value$plusargs("stuck_value=%d", value))
+      return stuck;
+    regfile_given = $value$plusargs("stuck_regfile=%s", regfile_text) && bit_index >= 0 && bit_index < 64;
+    ram_given = $value$plusargs("stuck_ram=%s", ram_text) && bit_index >= 0 && bit_index < 21;
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int e = 0; e < ENGINES; e++) begin
+        engine_path = $sformatf("pni_tb.dut.g_part[%0d].u_part.g_engine[%0d].u_engine", p, e);
+        if (regfile_given && text_in_path(regfile_text, {engine_path, ".u_table_phase.u_macro"}))
+          stuck[2 * ENGINES * p + 2 * e] = 1'b1;
+        if (ram_given && text_in_path(ram_text, {engine_path, ".u_table_amp.u_macro"}))
+          stuck[2 * ENGINES * p + 2 * e + 1] = 1'b1;
+      end
+    return stuck;
   endfunction
 
   task automatic check_fault_status();
@@ -2190,9 +2208,9 @@ module pni_tb;
     for (int i = 0; i < MACROS; i++) begin
       if (value[2 * i] !== 1'b1)
         fail($sformatf("MBIST_STATUS done of macro %0d is %b after the test", i, value[2 * i]));
-      if (value[2 * i + 1] !== (i == stuck_macro))
-        fail($sformatf("MBIST_STATUS fail of macro %0d is %b, expected %0d (faulty macro %0d)", i,
-                       value[2 * i + 1], i == stuck_macro, stuck_macro));
+      if (value[2 * i + 1] !== stuck_macros[i])
+        fail($sformatf("MBIST_STATUS fail of macro %0d is %b, expected %0d (faulty macros 0x%04h)", i,
+                       value[2 * i + 1], stuck_macros[i], stuck_macros));
     end
     if (value[STATUS_BITS +: 8] !== data_in[7:0])
       fail($sformatf("MBIST_STATUS scan 0x%016h is not %0d bits long", value, STATUS_BITS));
@@ -2200,11 +2218,12 @@ module pni_tb;
 
   task automatic test_mbist_fault();
     longint start;
-    stuck_macro = stuck_macro_from_plusargs();
-    if (stuck_macro < 0) begin
-      fail("mbist_fault needs +stuck_bit, +stuck_value and +stuck_regfile or +stuck_ram naming g_part[P]");
+    stuck_macros = stuck_macros_from_plusargs();
+    if (stuck_macros == '0) begin
+      fail("mbist_fault needs +stuck_bit, +stuck_value and +stuck_regfile or +stuck_ram naming a macro");
       return;
     end
+    $display("faulty macros 0x%04h", stuck_macros);
     power_on(40.0);
     stream_valid_percent = 80;
     tap_to_idle();
