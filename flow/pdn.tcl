@@ -22,10 +22,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # macros
-# their supply pins are M4 bars across the full width, reached from the M5 straps
+# their supply pins are M4 bars across the full width, fed at the bar's middle
+# in sign-off's analysis; at the core's pitch the bar itself and its two V4
+# crossings held most of the 0.5% drop, so each macro gets M5 straps of its
+# own at a quarter of that pitch
 define_pdn_grid -name macros -macro -cells $::env(PART_MACROS) -voltage_domains CORE \
   -halo [lrepeat 4 $::env(FLOOR_MACRO_HALO_UM)]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$pitch / 4}] -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
