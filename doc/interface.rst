@@ -149,7 +149,9 @@ domain to the others, on both sides.
 
 The minimum lengths cover every synchronizer and the core reset pipeline,
 so all three may be asserted together, in any order, and released in any
-order. A shorter pulse is not supported.
+order. A shorter pulse is not supported. ``trst_n`` reaches the TAP's flops
+without a synchronizer, so it must be released while ``tck`` is stopped or
+``tms`` is high; the controller then stays in Test-Logic-Reset.
 
 While ``rst_n`` is low, or until the core has left reset:
 

@@ -235,8 +235,8 @@ Known weaknesses
   the choice between the two frames is not checked for writes.
 * The slot of a tone is seen only through the arrival window, so a slot
   that moves by a cycle or two inside the slack of that window passes.
-* A run faults one macro with one stuck read bit, so MBIST is not shown to
-  find coupling or address faults.
+* The fault run sticks one read bit of one kind of macro, so MBIST is not
+  shown to find coupling or address faults.
 * Outputs are not judged for 24 cycles after ``rst_n`` falls.
 * ``scan_en``, ``test_mode`` and ``scan_out`` are not exercised, because
   ``scan_out`` differs between the RTL and the netlist.
@@ -247,8 +247,10 @@ Known weaknesses
 Surviving mutants
 -----------------
 
-Sign-off's mutant check passes at both levels (commit f91c8b0), with these
-survivors. Each needs a better test rather than a change of the design.
+Sign-off's mutant check passes at both levels (top: 26 of 30 caught, 20 of
+20 in control logic, on the bench of commit 138f512), with the survivors
+below. Each needs a better test rather than a change of the design. The
+mutants are drawn at random, so a run lists the ones it drew.
 
 .. list-table::
    :header-rows: 1
@@ -268,9 +270,63 @@ survivors. Each needs a better test rather than a change of the design.
    * - ``pni_engine`` read enable stuck on
      - it only reads the two-port memory while idle, and nothing uses the
        data
-   * - ``pni_mbist`` first element taken as a write everywhere
-     - no memory fault is injected, so a March C- that writes instead of
-       reading still ends with done and no fail
    * - ``pni_part`` frame-end flag pipeline reset value, strobe reset
      - a spurious strobe right after reset carries a zero partial phase,
        which equals the true one
+   * - ``pni_mbist`` reset of the read-check pipeline inverted (partition
+       level, before the fault run faulted every partition)
+     - with the check never armed no failure is recorded; the fault run now
+       covers it, and the partition's mutant check has not been repeated
+       since
+
+Project checks
+--------------
+
+Sign-off does not trace scan chains, simulate MBIST on the final netlist,
+time across the hierarchy or measure the floorplan targets, so the project
+checks these itself. Each check prints a PASS or FAIL line per item, exits
+non-zero on a miss, and has a planted fault that it must report, run by the
+target named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - target
+     - holds
+     - planted fault
+   * - ``xcheck`` (CI)
+     - No control output is unknown after reset, in a four-state Icarus
+       simulation of the RTL.
+     - the core register block's state without its reset
+   * - ``check-floorplan-final``
+     - Partition utilization 49.7% to 52% as sign-off counts it, channels
+       at most 12 um, the keep-out free of cells and of M1 to M7 shapes, pin
+       sides of every partition copy, a 2:1 die, signal layers (M6 in the
+       partition, M7 at the top) on the routed databases.
+     - an M7 wire in the partition, a wire in the keep-out
+   * - ``check-chains``
+     - Every chain traced from ``scan_in`` to ``scan_out``, lengths within
+       2% at each level, a ``DLLx1`` lockup latch at every change of clock
+       domain and partition boundary, and the rising-edge exit flop after
+       each partition chain.
+     - a skipped lockup latch, a flop of a foreign clock, a missing latch
+       at the top
+   * - ``check-scan-shift``
+     - A 128-bit pattern flushes through every chain of both final netlists
+       at 100 MHz, with the length and inversion traced from the netlist.
+     - an open scan input, an open clock, a held scan enable
+   * - ``check-mbist-gates``
+     - March C- through the TAP at the core period on the final top netlist
+       with the partitions' netlists: every macro done, none failed.
+     - a stuck bit in one macro, which alone must fail
+   * - ``mbist-power``
+     - Each level's logic power during MBIST from that run, for the drop at
+       load.
+     - a pin left without activity
+   * - ``check-ir-load``
+     - Both levels' measured drops, scaled to 1.25 times the heavier of the
+       workload and MBIST with every macro at 1.2 or 0.6 mW, added, within
+       3% per rail. A static drop is linear in load, which is why the
+       measured drops may be scaled.
+     - a heavier MBIST load, a missing power file

@@ -74,14 +74,41 @@ reached.
      - 0
      - 35,467 cells, 50.8%
 
+   * - part-final-2
+     - pni_part
+     - 0a70be4
+     - global route
+     - −88.0
+     - −613.9
+     - +20.3
+     - 0
+     - −
+     - placement as part-final-3
+   * - part-final-3
+     - pni_part
+     - f6dc838 (flow), GDS after 88c0c0a
+     - GDS, sign-off
+     - +12.6 (SS, extracted)
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 35,809 cells, 50.5%, 922 SLVT
+
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
 clock slew 15.8 ps at TT, no global-route overflow, no detailed-route
 violation after five passes. Sign-off's layout and timing groups passed
 on it; its full run failed structure (the four lockup latches need an
 allow entry, test_mode is unread), ir (VDD 1.218%, VSS 1.108% against
-0.4%, peaks at the macros), rtl (MBIST registers) and record. These are
-not yet in signoff/pending.
+0.4%, peaks at the macros), rtl (registers merged by synthesis) and
+record.
+
+part-final-3 passed every check of sign-off's full run but ir (VDD 0.506%,
+VSS 0.469% against 0.4%, still at the two-port macro) and record, which
+needs a recorded run. Its four chains hold 687 to 688 flops, since the RTL
+lost 32 dead lane-register flops. Detailed routing took 50 minutes at 8
+threads with the denser straps.
 
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
@@ -92,6 +119,8 @@ partition (RTL a9fbc1e).
 
 Records:
 
+* ``part-final-2.rst``: the strap pitch from the first routed partition's
+  drop, and SLVT in the repair after the clock tree.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is
   not fenced into the middle channel.
 * ``part-place-1.rst``: the two-engine partition misses by 86 ps in the first

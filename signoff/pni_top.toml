@@ -42,3 +42,64 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, lockup latches and chains are put into the placed netlist by the project's own scripts"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_top_*"]
+reason = "DLLx1 lockup latches where a top chain passes between the clk, aclk and tck domains"
+
+# resets: asserted at once, released through two flops in each domain reached
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "the core reset enters clk and tck through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+modes = ["func", "mbist"]
+reason = "the register-interface reset enters aclk and clk through reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tap_reset_in_clk.stage1_reg", "u_tap_reset_in_clk.stage2_reg"]
+modes = ["func", "mbist"]
+reason = "the TAP reset enters clk through a reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_ready_reg"]
+reason = "the core's ready level clears the crossing logic in aclk and tck through their synchronizers"
+
+# in capture mode test_mode bypasses the reset synchronizers, and the tester
+# drives the resets as inputs of scan_clk
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["capture"]
+reason = "test_mode bypasses the reset synchronizers, so in capture the resets are tester inputs timed against scan_clk"
+
+# the TAP's own reset
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.state*", "u_tap.instruction*", "tdo_reg", "tdo_oe_reg", "mbist_req_reg"]
+reason = "IEEE 1149.1 resets the TAP controller, its instruction register, tdo and tdo_oe without a clock; the MBIST request level is cleared with them, and the interface manual has trst_n released with tck stopped or tms high"
+
+# handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_ack_reg", "mbist_req_reg", "mbist_status*", "u_axil.a_req_reg", "u_axil.c_ack_reg"]
+reason = "request and acknowledge levels of the register and MBIST handshakes, and the MBIST status, which is steady for at least 41 tck edges before the TAP captures it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axil.a_req_addr*", "u_axil.a_req_wdata*", "u_axil.a_req_write_reg"]
+reason = "the request fields are held from the request level until its acknowledge returns, and clk takes them under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axil.c_rsp_rdata*", "u_axil.c_rsp_resp*"]
+reason = "the answer is held from the acknowledge level until the next request, and aclk takes it under the synchronized acknowledge"
