@@ -145,6 +145,7 @@ include flow/pni_top.mk
 # the project's own checks of the final databases
 include flow/checks_layout.mk
 include flow/checks_sim.mk
+include flow/checks_timing.mk
 
 # bump feed points for the top's drop analysis, from its power grid
 TOP_BUMPS := signoff/pni_top.power.toml

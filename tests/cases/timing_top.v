@@ -1,0 +1,13 @@
+module timing_top (clk, din, dout);
+  input clk;
+  input din;
+  output dout;
+  wire n_src;
+  wire n_mid;
+  wire n_end;
+
+  DFFHQNx1_ASAP7_75t_R u_source (.CLK(clk), .D(din), .QN(n_src));
+  timing_part u_part0 (.clk(clk), .in(n_src), .out(n_mid));
+  timing_part u_part1 (.clk(clk), .in(n_mid), .out(n_end));
+  DFFHQNx1_ASAP7_75t_R u_sink (.CLK(clk), .D(n_end), .QN(dout));
+endmodule
