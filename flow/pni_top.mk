@@ -116,8 +116,8 @@ $(PART_VIEWS)/$(PART)_%.lib: $(PART_VIEWS)/stamps/%.stamp
 	$(call part_view,$*,$*)
 
 # synthesis
-$(TOP_DIR)/stamps/1_synth.stamp: STAGE_INPUTS = flow/top_synth.tcl $(TOP_DESIGN) $(TOP_RTL)
-$(TOP_DIR)/stamps/1_synth.stamp: STAGE_SETTINGS = TOP_SYNTH_PERIOD_PS=$(TOP_SYNTH_PERIOD_PS) \
+$(TOP_DIR)/stamps/1_synth.stamp: STAGE_INPUTS = flow/top_synth.tcl $(TOP_RTL)
+$(TOP_DIR)/stamps/1_synth.stamp: STAGE_SETTINGS = "TOP_RTL=$(TOP_RTL)" TOP_SYNTH_PERIOD_PS=$(TOP_SYNTH_PERIOD_PS) \
   SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_GATE_MIN_FLOPS=$(SYNTH_GATE_MIN_FLOPS) \
   SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
 
@@ -206,3 +206,243 @@ $(TOP_DIR)/reports/3_place.png: $(TOP_DIR)/3_place.def flow/top_image.py
 
 top-clean:
 	rm -rf $(TOP_DIR)
+
+# back end of the top
+
+# partition views and layout beside the slow view
+TOP_PART_FAST_LIB ?= $(PART_VIEWS)/$(PART)_fast.lib
+TOP_PART_TYPICAL_LIB ?= $(PART_VIEWS)/$(PART)_typical.lib
+TOP_PART_GDS ?= $(PART_DIR)/final.gds
+TOP_FAST_LIBS := $(subst _SS_,_FF_,$(TOP_SEQ_LIBS) $(TOP_LIBS))
+TOP_CORNERS = TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB)
+TOP_CORNER_INPUTS = flow/top_corners.tcl $(TOP_PART_LIB) $(TOP_PART_FAST_LIB)
+
+.PHONY: top-stitch top-cts top-route top-final top-views
+
+# scan chains, in placement order
+TOP_STITCH_CHAINS := 4
+TOP_STITCH_SDC := $(TOP_PLACE_SDC)
+
+top-stitch: $(TOP_DIR)/4_1_stitch.odb
+
+$(TOP_DIR)/stamps/4_1_stitch.stamp: $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/stamps/4_1_stitch.stamp: STAGE_INPUTS = flow/top_stitch.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_DIR)/3_place.odb
+$(TOP_DIR)/stamps/4_1_stitch.stamp: STAGE_SETTINGS = TOP_STITCH_CHAINS=$(TOP_STITCH_CHAINS) TOP_STITCH_SDC=$(TOP_STITCH_SDC)
+
+$(TOP_DIR)/4_1_stitch.odb: $(TOP_DIR)/stamps/4_1_stitch.stamp
+	$(call top_openroad,flow/top_stitch.tcl,4_1_stitch,TOP_STITCH_CHAINS=$(TOP_STITCH_CHAINS) TOP_STITCH_SDC=$(TOP_STITCH_SDC))
+	@grep -E "^(chain_[0-3] |lockup|length)" $(TOP_DIR)/reports/4_1_stitch.txt
+
+# clock trees
+# the register trees from the tree builder and the partitions on an H-tree
+# of their own, with aclk, tck and the partitions' registers brought to the
+# clk registers' mean at the slow corner within the balance tolerance
+TOP_CTS_BUFFERS := $(foreach size,4 8 12,BUFx$(size)_ASAP7_75t_$(firstword $(TOP_VT_TAG)))
+# fewer and longer segments than the tree builder's default, which took the
+# top's registers to 560 ps at the slow corner
+TOP_CTS_OPTIONS := -distance_between_buffers 120
+TOP_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_$(firstword $(TOP_VT_TAG))
+TOP_CTS_BALANCE_PS := 12
+# sign-off bounds clock slew at 60 ps at the typical corner, which the slow
+# corner's figure bounds from above
+TOP_CTS_SLEW_PS := 60
+TOP_HOLD_MARGIN_PS := 5
+TOP_CTS_SDC := $(TOP_PLACE_SDC)
+TOP_CTS_SETTINGS = TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
+  TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) \
+  TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_CTS_SDC=$(TOP_CTS_SDC)
+
+top-cts: $(TOP_DIR)/4_3_capture.odb
+
+$(TOP_DIR)/stamps/4_cts.stamp: $(TOP_DIR)/4_1_stitch.odb
+$(TOP_DIR)/stamps/4_cts.stamp: STAGE_INPUTS = flow/top_cts.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
+  $(TOP_DIR)/4_1_stitch.odb
+$(TOP_DIR)/stamps/4_cts.stamp: STAGE_SETTINGS = $(TOP_CTS_SETTINGS) $(TOP_CORNERS)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts.stamp
+	$(call top_openroad,flow/top_cts.tcl,4_cts,$(TOP_CTS_SETTINGS) $(TOP_CORNERS))
+	@grep -E "^(setup|hold|latency|part_minus|clock_slew)" $(TOP_DIR)/reports/4_cts_summary.txt
+
+# hold in the test modes, one session a mode
+$(TOP_DIR)/stamps/4_2_shift.stamp: $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/stamps/4_2_shift.stamp: STAGE_INPUTS = flow/top_mode_hold.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
+  $(TOP_SDC) $(TOP_DIR)/4_cts.odb
+$(TOP_DIR)/stamps/4_2_shift.stamp: STAGE_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS)
+
+$(TOP_DIR)/stamps/4_3_capture.stamp: $(TOP_DIR)/4_2_shift.odb
+$(TOP_DIR)/stamps/4_3_capture.stamp: STAGE_INPUTS = flow/top_mode_hold.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
+  $(TOP_SDC) $(TOP_DIR)/4_2_shift.odb
+$(TOP_DIR)/stamps/4_3_capture.stamp: STAGE_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS)
+
+$(TOP_DIR)/4_2_shift.odb: $(TOP_DIR)/stamps/4_2_shift.stamp
+	$(call top_openroad,flow/top_mode_hold.tcl,4_2_shift,MODE=shift TOP_HOLD_FROM=4_cts TOP_HOLD_TO=4_2_shift \
+	  TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS))
+	@grep -E "^hold" $(TOP_DIR)/reports/4_2_shift_summary.txt
+
+$(TOP_DIR)/4_3_capture.odb: $(TOP_DIR)/stamps/4_3_capture.stamp
+	$(call top_openroad,flow/top_mode_hold.tcl,4_3_capture,MODE=capture TOP_HOLD_FROM=4_2_shift \
+	  TOP_HOLD_TO=4_3_capture TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS))
+	@grep -E "^hold" $(TOP_DIR)/reports/4_3_capture_summary.txt
+
+# routing
+# no track reserve on M2 to M7: the middle channel carries the phase and
+# configuration broadcast along the partition rows, and ten rounds of global
+# routing left it over capacity by about 18,000 at the platform's 25%, 8,300
+# at 15% and 18 with none
+TOP_ROUTE_ADJUSTMENT := 0
+# a round of rip-up and reroute takes about 30 s at the top, so the
+# router's 50 rounds are cut to 15
+TOP_ROUTE_ITERATIONS := 15
+TOP_ROUTE_SDC := $(TOP_PLACE_SDC)
+TOP_ROUTE_CLOCK_LAYERS := M4-M7
+TOP_ROUTE_SETTINGS = TOP_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+  TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) TOP_ROUTE_SDC=$(TOP_ROUTE_SDC) \
+  TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS)
+
+top-route: $(TOP_DIR)/5_2_route.odb
+
+$(TOP_DIR)/stamps/5_1_grt.stamp: $(TOP_DIR)/4_3_capture.odb
+$(TOP_DIR)/stamps/5_1_grt.stamp: STAGE_INPUTS = flow/top_global_route.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
+  $(TOP_SDC) $(TOP_DIR)/4_3_capture.odb
+$(TOP_DIR)/stamps/5_1_grt.stamp: STAGE_SETTINGS = $(TOP_ROUTE_SETTINGS) $(TOP_CORNERS)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/5_1_grt.stamp
+	$(call top_openroad,flow/top_global_route.tcl,5_1_grt,TOP_GRT_FROM=4_3_capture $(TOP_ROUTE_SETTINGS) $(TOP_CORNERS))
+	@grep -E "^(overflow|setup|hold)" $(TOP_DIR)/reports/5_1_grt_summary.txt
+
+$(TOP_DIR)/stamps/5_2_route.stamp: $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/stamps/5_2_route.stamp: STAGE_INPUTS = flow/top_route.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
+  $(TOP_SDC) $(TOP_DIR)/5_1_grt.odb
+$(TOP_DIR)/stamps/5_2_route.stamp: STAGE_SETTINGS = $(TOP_ROUTE_SETTINGS) $(TOP_CORNERS)
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_2_route.stamp
+	$(call top_openroad,flow/top_route.tcl,5_2_route,$(TOP_ROUTE_SETTINGS) $(TOP_CORNERS))
+	@grep -E "^(router|antenna|unrouted|wire_length_um)" $(TOP_DIR)/reports/5_2_route_summary.txt
+
+# finish: fill, final database, netlist, parasitics and GDS
+TOP_FILL_CELLS := $(foreach tag,$(TOP_VT_TAG),\
+  $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(tag)))
+TOP_CELL_GDS := $(foreach tag,$(TOP_VT_TAG),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+TOP_FINISH_SETTINGS = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_ROUTE_SDC=$(TOP_ROUTE_SDC) \
+  TOP_KEEPOUT_UM=$(TOP_KEEPOUT_UM)
+
+top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/6_final.png $(TOP_DIR)/reports/6_keepout.txt \
+           $(TOP_DIR)/reports/6_timing_summary.txt
+
+$(TOP_DIR)/stamps/6_final.stamp: $(TOP_DIR)/5_2_route.odb
+$(TOP_DIR)/stamps/6_final.stamp: STAGE_INPUTS = flow/top_finish.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
+  $(TOP_SDC) $(TOP_DIR)/5_2_route.odb
+$(TOP_DIR)/stamps/6_final.stamp: STAGE_SETTINGS = $(TOP_FINISH_SETTINGS) $(TOP_CORNERS)
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/6_final.stamp
+	$(call top_openroad,flow/top_finish.tcl,6_final,$(TOP_FINISH_SETTINGS) $(TOP_CORNERS))
+	@grep -E "^(setup|hold|cells|utilization)" $(TOP_DIR)/reports/6_final_summary.txt
+
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+
+# timing of each mode on the extracted database, one session a mode
+TOP_TIMING_STAMPS := $(foreach mode,$(TOP_MODES),$(TOP_DIR)/stamps/6_timing_$(mode).stamp)
+.SECONDARY: $(TOP_TIMING_STAMPS)
+$(TOP_TIMING_STAMPS): $(TOP_DIR)/final.odb
+$(TOP_TIMING_STAMPS): STAGE_INPUTS = flow/top_mode_timing.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
+  $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef
+$(TOP_TIMING_STAMPS): STAGE_SETTINGS = $(TOP_CORNERS)
+
+$(TOP_DIR)/reports/6_timing_%.txt: $(TOP_DIR)/stamps/6_timing_%.stamp
+	$(call top_openroad,flow/top_mode_timing.tcl,6_timing_$*,MODE=$* TOP_TIMING_STAGE=final $(TOP_CORNERS))
+
+$(TOP_DIR)/reports/6_timing_summary.txt: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/6_timing_$(mode).txt)
+	@for mode in $(TOP_MODES); do sed -n '1,9p' $(TOP_DIR)/reports/6_timing_$$mode.txt; done >$@
+	@cat $@
+
+# the layout tool finds the LEFs from the DEF's folder, so the technology
+# file is written there with paths relative to it
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PART_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PART_LEF) --reference-dir $(TOP_DIR)
+
+$(TOP_DIR)/stamps/6_gds.stamp: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt
+$(TOP_DIR)/stamps/6_gds.stamp: STAGE_INPUTS = $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt \
+  $(FLOW_HOME)/util/def2stream.py $(TOP_CELL_GDS) $(TOP_PART_GDS)
+
+# the partition's GDS holds its macros as empty cells, which the stream tool
+# allows by name; the kit's cells come first and the partition's GDS adds its
+# own layout; the tool scales the DEF's units to its own and drops the
+# keep-out's routing blockages (no stream layer) with a warning each, and
+# any other warning stops the stage
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/6_gds.stamp
+	GDS_ALLOW_EMPTY='fake.*' $(TOP_RUN) $(KLAYOUT) -zz -rd design_name=$(TOP) \
+	  -rd in_def=$(TOP_DIR)/final.def -rd in_files="$(TOP_CELL_GDS) $(TOP_PART_GDS)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >$(TOP_DIR)/logs/6_gds.log 2>&1 || \
+	  { tail -n 30 $(TOP_DIR)/logs/6_gds.log; exit 1; }
+	@if grep -i warn $(TOP_DIR)/logs/6_gds.log | grep -v "Matches GDS_ALLOW_EMPTY" | \
+	  grep -v "purpose 'BLK' - layer is ignored" | \
+	  grep -qv "DEF UNITS does not match reader DBU"; then grep -i warn $(TOP_DIR)/logs/6_gds.log; exit 1; fi
+
+$(TOP_DIR)/stamps/6_keepout.stamp: $(TOP_DIR)/final.gds
+$(TOP_DIR)/stamps/6_keepout.stamp: STAGE_INPUTS = flow/top_keepout.py $(TOP_DIR)/final.gds
+$(TOP_DIR)/stamps/6_keepout.stamp: STAGE_SETTINGS = TOP_KEEPOUT_UM=$(TOP_KEEPOUT_UM)
+
+$(TOP_DIR)/reports/6_keepout.txt: $(TOP_DIR)/stamps/6_keepout.stamp
+	$(TOP_RUN) $(KLAYOUT) -zz -r flow/top_keepout.py -rd gds=$(TOP_DIR)/final.gds -rd top=$(TOP) \
+	  -rd keepout_um=$(TOP_KEEPOUT_UM) -rd report=$@ >$(TOP_DIR)/logs/6_keepout.log 2>&1 || \
+	  { cat $(TOP_DIR)/logs/6_keepout.log; exit 1; }
+	@cat $@
+
+$(TOP_DIR)/stamps/6_image.stamp: $(TOP_DIR)/final.gds
+$(TOP_DIR)/stamps/6_image.stamp: STAGE_INPUTS = flow/top_route_image.py $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/reports/6_final.png: $(TOP_DIR)/stamps/6_image.stamp
+	$(TOP_RUN) $(KLAYOUT) -zz -r flow/top_route_image.py -rd gds=$(TOP_DIR)/final.gds -rd png=$@ \
+	  >$(TOP_DIR)/logs/6_image.log 2>&1 || { cat $(TOP_DIR)/logs/6_image.log; exit 1; }
+
+# hand-off views: an abstract, a Liberty model a corner, each from a session
+# of its own, and copies of the netlist, parasitics and constraints
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_CORNERS := slow typical fast
+TOP_VIEW_SDC := $(TOP_PLACE_SDC)
+top_view_libs = $(subst _SS_,_$(1)_,$(TOP_SEQ_LIBS) $(TOP_LIBS))
+TOP_VIEW_LIBS_slow = $(TOP_SEQ_LIBS) $(TOP_LIBS) $(TOP_PART_LIB)
+TOP_VIEW_LIBS_typical = $(call top_view_libs,TT) $(TOP_PART_TYPICAL_LIB)
+TOP_VIEW_LIBS_fast = $(TOP_FAST_LIBS) $(TOP_PART_FAST_LIB)
+TOP_VIEW_STAMPS := $(foreach view,lef $(TOP_VIEW_CORNERS),$(TOP_VIEWS)/stamps/$(view).stamp)
+
+top-views: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib) \
+           $(TOP_VIEWS)/$(TOP).v $(TOP_VIEWS)/$(TOP).spef $(foreach sdc,$(TOP_SDC),$(TOP_VIEWS)/$(notdir $(sdc)))
+
+$(TOP_VIEWS)/stamps/%.stamp: FORCE
+	@$(TOP_STAMP) $@ $(STAGE_INPUTS) -- $(STAGE_SETTINGS)
+
+.SECONDARY: $(TOP_VIEW_STAMPS)
+$(TOP_VIEW_STAMPS): $(TOP_DIR)/final.odb
+$(TOP_VIEW_STAMPS): STAGE_INPUTS = flow/top_views.tcl $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef $(TOP_SDC)
+$(TOP_VIEWS)/stamps/lef.stamp: STAGE_SETTINGS =
+$(TOP_VIEWS)/stamps/%.stamp: STAGE_SETTINGS = "TOP_VIEW_LIBS=$(TOP_VIEW_LIBS_$*)"
+
+# openroad VIEW CORNER: the top's final database, one view a session
+define top_view
+@mkdir -p $(TOP_VIEWS)/logs
+VIEW=$(1) TOP=$(TOP) TOP_DIR=$(TOP_DIR) TOP_VIEWS=$(TOP_VIEWS) TOP_VIEW_SDC=$(TOP_VIEW_SDC) \
+  PLATFORM_DIR=$(PLATFORM_DIR) TOP_VIEW_LIBS="$(TOP_VIEW_LIBS_$(2))" \
+  $(TOP_RUN) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/top_views.tcl \
+  >$(TOP_VIEWS)/logs/$(1).log 2>&1 || { tail -n 30 $(TOP_VIEWS)/logs/$(1).log; exit 1; }
+endef
+
+$(TOP_VIEWS)/$(TOP).lef: $(TOP_VIEWS)/stamps/lef.stamp
+	$(call top_view,lef,slow)
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/stamps/%.stamp
+	$(call top_view,$*,$*)
+
+$(TOP_VIEWS)/$(TOP).v: $(TOP_DIR)/final.v
+	@mkdir -p $(TOP_VIEWS)
+	cp $< $@
+
+$(TOP_VIEWS)/$(TOP).spef: $(TOP_DIR)/final.spef
+	@mkdir -p $(TOP_VIEWS)
+	cp $< $@
+
+$(TOP_VIEWS)/%.sdc: flow/sdc/%.sdc
+	@mkdir -p $(TOP_VIEWS)
+	cp $< $@

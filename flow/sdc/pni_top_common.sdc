@@ -52,6 +52,17 @@ if {$clocking eq "functional"} {
   set_output_delay {*}$core -max 5000 $test_outputs
   set_output_delay {*}$core -min 0 $test_outputs
 
+  # scan ports, over ten core cycles
+  # With scan_en low no flop takes its scan input, yet the scan flops and the
+  # partition views keep their scan input checks. Sign-off's equivalence
+  # check proves that with scan_en low scan_in reaches no register (the
+  # netlist against the synthesized one, which has no scan), and the tester
+  # moves scan_in and samples scan_out only at the 10 ns scan clock.
+  set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
+  set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+  set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+
   # register interface clock
   set axi [at_mean_arrival aclk]
   set_input_delay {*}$axi -max 900 $axi_inputs

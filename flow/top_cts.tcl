@@ -1,0 +1,388 @@
+source flow/top_corners.tcl
+open_stage 4_1_stitch
+read_mode_sdc $::env(TOP_CTS_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tag [lindex $::env(TOP_VT_TAG) 0]
+set clock_net [[$block findBTerm clk] getNet]
+set cells_before [llength [$block getInsts]]
+set reports $out/reports
+
+# clock wires
+# the platform estimates clock wires at 51 ohm/um, where the tree's M5 has 19
+set_wire_rc -clock -layer M5
+
+# partition clock pins
+# the tree builder puts hardened blocks on a macro tree of their own with
+# poor balance, so they leave the net here and get their own tree below
+set part_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend part_pins $iterm
+  }
+}
+if {[llength $part_pins] != 8} {
+  error "clk reaches [llength $part_pins] partition pins"
+}
+foreach iterm $part_pins {
+  $iterm disconnect
+}
+
+# register trees of clk, aclk and tck
+clock_tree_synthesis \
+  -buf_list $::env(TOP_CTS_BUFFERS) \
+  {*}$::env(TOP_CTS_OPTIONS) \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# mean arrival of each tree at a corner
+set_propagated_clock [all_clocks]
+proc means {corner} {
+  set found {}
+  estimate_parasitics -placement
+  dict for {key values} [clock_arrivals] {
+    lassign [split $key ,] name key_corner
+    if {$key_corner eq $corner} {
+      dict set found $name [mean $values]
+    }
+  }
+  return $found
+}
+
+proc rounded {times} {
+  return [dict map {name time} $times {format %.1f $time}]
+}
+
+set delay_master [$db findMaster $::env(TOP_CTS_DELAY_BUFFER)]
+set delay_index 0
+proc delay_stage {iterms} {
+  global block delay_master delay_index
+  set net [[lindex $iterms 0] getNet]
+  set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$delay_index]
+  set output [odb::dbNet_create $block clknet_delay_$delay_index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign [[[lindex $iterms 0] getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr delay_index
+  return [list [$buffer findITerm A]]
+}
+
+set tolerance $::env(TOP_CTS_BALANCE_PS)
+set stages [dict create part 0 clk 0 aclk 0 tck 0]
+
+set before_balance [means slow]
+puts "unbalanced: [rounded $before_balance]"
+
+# clock slew
+# a register guided to its pin can sit far from the rest of its leaf
+# cluster (up to 300 ps of slew at the slow corner); each such register gets
+# a buffer of its own beside it, fed from the leaf's input so that it keeps
+# the leaf's arrival (fed from the leaf's output, the input registers came
+# 120 ps late)
+set slow_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] eq $part} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  if {[sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]] > $::env(TOP_CTS_SLEW_PS)} {
+    lappend slow_pins [sta::sta_to_db_pin $pin]
+  }
+}
+set slew_master [$db findMaster [lindex $::env(TOP_CTS_BUFFERS) 0]]
+set slew_buffers 0
+foreach iterm $slow_pins {
+  set net [$iterm getNet]
+  set leaf [[$net getFirstOutput] getInst]
+  if {[string match BUF* [[$leaf getMaster] getName]]} {
+    set net [[$leaf findITerm A] getNet]
+  }
+  set buffer [odb::dbInst_create $block $slew_master clkbuf_slew_$slew_buffers]
+  set output [odb::dbNet_create $block clknet_slew_$slew_buffers]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  lassign [[$iterm getInst] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr slew_buffers
+}
+puts "clock slew: $slew_buffers registers given a buffer of their own"
+
+# register trees
+# aclk and tck share scan_clk with clk in the capture mode, where their
+# crossings are timed for hold, so both are brought to the clk registers'
+# mean by buffers in front of what the tree builder left on their ports; a
+# stage adds about 25 ps, so a wide gap takes several at once and the last
+# stage may pass the mean by up to the tolerance
+set roots {}
+foreach clock {aclk tck} {
+  set loads {}
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    error "the $clock port drives nothing after the tree"
+  }
+  dict set roots $clock $loads
+}
+for {set round 0} {$round < 30} {incr round} {
+  set current [dict remove [means slow] part]
+  puts "register trees, round $round: [rounded $current]"
+  set target [dict get $current clk]
+  set late {}
+  foreach name {aclk tck} {
+    if {$target - [dict get $current $name] > $tolerance} {
+      lappend late $name
+    }
+  }
+  if {![llength $late]} {
+    break
+  }
+  foreach name $late {
+    set count [expr {max(1, int(($target - [dict get $current $name]) / 30))}]
+    for {set index 0} {$index < $count} {incr index} {
+      dict set roots $name [delay_stage [dict get $roots $name]]
+      dict incr stages $name
+    }
+  }
+}
+if {[llength $late]} {
+  error "the register trees are still apart after $round rounds: [rounded $current]"
+}
+
+# partition tree
+# the eight clk pins face the middle channel in four columns of two, so an
+# H-tree from the channel's middle reaches each through equal wire: a root
+# between the two rows, one buffer for each half and one for each column,
+# and an entry buffer where the tree branches from the clk trunk
+set buffer_master [$db findMaster [lindex $::env(TOP_CTS_BUFFERS) end]]
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clock_buffer {name input x y} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_part_$name]
+  set net [odb::dbNet_create $block clknet_part_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set columns {}
+foreach iterm $part_pins {
+  lassign [pin_center $iterm] x y
+  dict lappend columns $x $iterm
+}
+set column_x [lsort -real [dict keys $columns]]
+if {[llength $column_x] != 4} {
+  error "the partition clock pins stand in [llength $column_x] columns"
+}
+set pin_y {}
+foreach iterm $part_pins {
+  lappend pin_y [lindex [pin_center $iterm] 1]
+}
+set middle_y [mean $pin_y]
+set port_box [[$block findBTerm clk] getBBox]
+set entry [clock_buffer entry $clock_net [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
+  [expr {[[$block getCoreArea] yMin] + 1000}]]
+set root [clock_buffer root $entry [mean $column_x] $middle_y]
+foreach half {0 1} {
+  set pair [lrange $column_x [expr {2 * $half}] [expr {2 * $half + 1}]]
+  set half_net [clock_buffer half_$half $root [mean $pair] $middle_y]
+  foreach x $pair {
+    set column_net [clock_buffer column_[lsearch $column_x $x] $half_net $x $middle_y]
+    foreach iterm [dict get $columns $x] {
+      $iterm connect $column_net
+    }
+  }
+}
+set entry_buffer [$block findInst clkbuf_part_entry]
+
+# the clk trunk: the nets from the port to the register nearest the mean,
+# up to the first clock gate
+set latencies [dict get [::clock_arrival::latencies [list $part]] clk]
+set register_mean [dict get [means slow] clk]
+set nearest ""
+dict for {pin corners} $latencies {
+  set distance [expr {abs([sta::time_sta_ui [dict get $corners slow]] - $register_mean)}]
+  if {$nearest eq "" || $distance < $best} {
+    set nearest $pin
+    set best $distance
+  }
+}
+set net [[sta::sta_to_db_pin $nearest] getNet]
+set trunk {}
+while {[llength [$net getBTerms]] == 0} {
+  set driver [[$net getFirstOutput] getInst]
+  set master [[$driver getMaster] getName]
+  if {[string match ICG* $master]} {
+    set trunk {}
+  } elseif {![string match BUF* $master]} {
+    error "the clk trunk passes [$driver getName] ($master)"
+  } else {
+    set trunk [linsert $trunk 0 $net]
+  }
+  set net [[$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+}
+set trunk [linsert $trunk 0 $net]
+
+# tap
+# the partition tree branches at the latest trunk net where the partitions'
+# registers come no more than the tolerance after the top's, so that both
+# share as much of the path as possible and on-chip variation counts only
+# below the branch; delay buffers then close the rest
+proc tap_at {net} {
+  global entry_buffer block
+  [$entry_buffer findITerm A] disconnect
+  [$entry_buffer findITerm A] connect $net
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [$box xMin]
+    set y [expr {[[$block getCoreArea] yMin] + 1000}]
+  }
+  $entry_buffer setLocation $x $y
+}
+set part_tap [lindex $trunk 0]
+foreach net $trunk {
+  tap_at $net
+  set current [means slow]
+  puts "tap [$net getName]: [rounded $current]"
+  if {[dict get $current part] - [dict get $current clk] > $tolerance} {
+    break
+  }
+  set part_tap $net
+}
+tap_at $part_tap
+set part_root [list [$entry_buffer findITerm A]]
+for {set round 0} {$round < 40} {incr round} {
+  set current [means slow]
+  puts "partition tree at [$part_tap getName], round $round: [rounded $current]"
+  set early [expr {[dict get $current clk] - [dict get $current part]}]
+  if {$early <= $tolerance} {
+    break
+  }
+  for {set index 0} {$index < max(1, int($early / 30))} {incr index} {
+    set part_root [delay_stage $part_root]
+    dict incr stages part
+  }
+}
+if {abs($early) > $tolerance} {
+  error [format "the partitions' registers stand %.1f ps from the top's at the slow corner" $early]
+}
+detailed_placement
+set after_balance [means slow]
+
+# repair at both corners, with the port budgets against the built tree
+set ::clock_tree_built 1
+read_mode_sdc $::env(TOP_CTS_SDC)
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/4_cts_before_repair.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/4_cts_before_repair.txt
+set before {}
+foreach corner {slow fast} {
+  foreach side {max min} {
+    lappend before [format "%s_%s %.1f" $corner $side [worst_slack -corner $corner -$side]]
+  }
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
+
+# lockup latches
+# repair resized two of the chains' DLLx1 latches (to DLLx2, RVT), and a
+# dont_touch on them stops hold repair on the nets that they load (RSZ-3009),
+# so they are put back to DLLx1 here
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_$tag]
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_top_* [$inst getName]] && [$inst getMaster] ne $lockup_master} {
+    $inst swapMaster $lockup_master
+  }
+}
+
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# legalizing 3,000 hold buffers moves them and their neighbours, which
+# undid up to 30 ps of the repair at the fast corner; a second pass mends it
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+    }
+  }
+}
+check_constrained
+
+save_stage 4_cts
+
+# reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/4_cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/4_cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_drv.txt
+
+# clock slew at the register pins, the worst corner's
+set slews {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] eq $part} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  lappend slews [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+}
+
+set file [open $reports/4_cts_summary.txt w]
+foreach line $before {
+  puts $file "before_repair_$line"
+}
+dict for {name time} $before_balance {
+  puts $file [format "unbalanced_%s_slow_ps %.1f" $name $time]
+}
+dict for {name count} $stages {
+  puts $file "balance_stages_$name $count"
+}
+puts $file "part_tap [$part_tap getName]"
+puts $file "slew_buffers $slew_buffers"
+dict for {name time} $after_balance {
+  puts $file [format "balanced_%s_slow_ps %.1f" $name $time]
+}
+foreach corner {slow fast} {
+  puts $file [format "setup_wns_%s_ps %.1f" $corner [worst_slack -corner $corner -max]]
+  puts $file [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -corner $corner -max]]
+  puts $file [format "hold_wns_%s_ps %.1f" $corner [worst_slack -corner $corner -min]]
+  puts $file [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -corner $corner -min]]
+  puts $file [format "part_insertion_%s_ps %.1f" $corner [dict get $part_insertion $corner]]
+}
+puts $file [join [arrival_lines [clock_arrivals]] \n]
+puts $file [join [port_register_lines] \n]
+puts $file [format "clock_slew_max_ps %.1f" [tcl::mathfunc::max {*}$slews]]
+puts $file "cells_added [expr {[llength [$block getInsts]] - $cells_before}]"
+close $file

@@ -1,0 +1,142 @@
+source flow/top_corners.tcl
+open_stage 5_2_route
+set ::clock_tree_built 1
+read_mode_sdc $::env(TOP_ROUTE_SDC)
+
+set block [ord::get_db_block]
+set reports $out/reports
+
+# fill
+set cells_before [llength [$block getInsts]]
+filler_placement $::env(TOP_FILL_CELLS)
+set fillers [expr {[llength [$block getInsts]] - $cells_before}]
+check_placement -verbose
+
+# every site of every row is covered
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  for {set y [$cell yMin]} {$y < [$cell yMax]} {incr y $row_height} {
+    dict lappend spans $y [list [$cell xMin] [$cell xMax]]
+  }
+}
+set gaps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set reach [$box xMin]
+  set covered {}
+  if {[dict exists $spans [$box yMin]]} {
+    set covered [lsort -integer -index 0 [dict get $spans [$box yMin]]]
+  }
+  foreach span $covered {
+    if {[lindex $span 1] <= $reach || [lindex $span 0] >= [$box xMax]} {
+      continue
+    }
+    if {[lindex $span 0] > $reach} {
+      incr gaps
+    }
+    set reach [lindex $span 1]
+  }
+  if {$reach < [$box xMax]} {
+    incr gaps
+  }
+}
+if {$gaps > 0} {
+  error "$gaps gaps are left in the rows after fill"
+}
+
+# keep-out: no cell of any kind
+set die [$block getDieArea]
+set keepout [dbu $::env(TOP_KEEPOUT_UM)]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] > [$die xMax] - $keepout && [$box yMax] > [$die yMax] - $keepout} {
+    error "[$inst getName] lies in the keep-out"
+  }
+}
+
+# supplies
+global_connect
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# final views
+# the database and DEF are written before extraction, which drops the
+# router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells [concat $::env(TOP_FILL_CELLS) TAPCELL*] $out/final.v
+
+# timing on extracted parasitics, read once for each corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/final.spef
+}
+
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/6_final_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/6_final_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_drv.txt
+
+set slews {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] eq $part} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  lappend slews [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+}
+
+# cells and utilization: cells, taps and partitions over the core, and the
+# top's own cells over the core outside the partitions and the keep-out
+set cell_area 0.0
+set tap_area 0.0
+set part_area 0.0
+set cells 0
+set taps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set part_area [expr {$part_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+    incr taps
+  } elseif {[$master getType] ne "CORE_SPACER" && ![string match DECAP* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set own_area [expr {$core_area - $part_area - $::env(TOP_KEEPOUT_UM) ** 2}]
+
+set file [open $reports/6_final_summary.txt w]
+foreach corner {slow fast} {
+  puts $file [format "setup_wns_%s_ps %.1f" $corner [worst_slack -corner $corner -max]]
+  puts $file [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -corner $corner -max]]
+  puts $file [format "hold_wns_%s_ps %.1f" $corner [worst_slack -corner $corner -min]]
+  puts $file [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -corner $corner -min]]
+}
+puts $file [join [arrival_lines [clock_arrivals]] \n]
+puts $file [join [port_register_lines] \n]
+puts $file [format "clock_slew_max_ps %.1f" [tcl::mathfunc::max {*}$slews]]
+puts $file "cells $cells"
+puts $file "taps $taps"
+puts $file "fill_cells $fillers"
+puts $file [format "cell_area_um2 %.1f" $cell_area]
+puts $file [format "utilization_pct %.1f" [expr {100 * ($cell_area + $tap_area + $part_area) / $core_area}]]
+puts $file [format "own_utilization_pct %.1f" [expr {100 * ($cell_area + $tap_area) / $own_area}]]
+close $file

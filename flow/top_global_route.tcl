@@ -1,0 +1,126 @@
+source flow/top_corners.tcl
+open_stage $::env(TOP_GRT_FROM)
+set ::clock_tree_built 1
+read_mode_sdc $::env(TOP_ROUTE_SDC)
+
+set block [ord::get_db_block]
+set reports $out/reports
+set period [get_property [get_clocks clk] period]
+
+# layers
+# signals on M2 to M7, M1 left to the cells' pins, M8 and M9 for the mesh;
+# clocks stay on the upper layers that the tree was built for, since on M2
+# and M3 a leaf of the tree came 200 ps later than its M5 estimate
+set_routing_layers -signal M2-M7 -clock $::env(TOP_ROUTE_CLOCK_LAYERS)
+set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTE_ADJUSTMENT)
+
+# the tree's root nets come with double spacing, which the router drops on
+# its own where the channels overflow; they route with the default rule
+set rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
+}
+
+# global_route, and the total overflow of its last report
+proc route_overflow {args} {
+  utl::teeStringBegin
+  set failed [catch {global_route -verbose {*}$args} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error $message
+  }
+  set overflow ""
+  foreach line [split $text \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> value]} {
+      set overflow $value
+    }
+  }
+  if {$overflow eq ""} {
+    error "global_route printed no total overflow"
+  }
+  return $overflow
+}
+
+# a congested route is kept for a look, and the stage stops
+proc stop_on_overflow {overflow} {
+  if {$overflow > 0} {
+    write_db $::out/5_1_grt_congested.odb
+    error "global routing leaves $overflow overflows; see $::reports/5_1_congestion.rpt"
+  }
+}
+
+pin_access
+set overflow [route_overflow -allow_congestion -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
+  -congestion_report_file $reports/5_1_congestion.rpt]
+stop_on_overflow $overflow
+
+estimate_parasitics -global_routing
+set before {}
+foreach corner {slow fast} {
+  foreach side {max min} {
+    lappend before [format "%s_%s %.1f" $corner $side [worst_slack -corner $corner -$side]]
+  }
+}
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_before_repair.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -digits 1 >> $reports/5_1_grt_before_repair.txt
+
+# repair on the routed estimate, only where the tree's stage left a miss
+set cells_before [llength [$block getInsts]]
+if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(TOP_HOLD_MARGIN_PS) / 2.0} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
+  # lockup latches back to DLLx1, as in the tree's stage
+  set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_[lindex $::env(TOP_VT_TAG) 0]]
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_top_* [$inst getName]] && [$inst getMaster] ne $lockup_master} {
+      $inst swapMaster $lockup_master
+    }
+  }
+  detailed_placement
+  set overflow [route_overflow -end_incremental -allow_congestion -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
+    -congestion_report_file $reports/5_1_congestion.rpt]
+  stop_on_overflow $overflow
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+}
+set repaired [expr {[llength [$block getInsts]] - $cells_before}]
+
+# reports
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/5_1_grt_paths.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/5_1_grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_drv.txt
+
+set file [open $reports/5_1_grt_summary.txt w]
+puts $file "overflow $overflow"
+puts $file "clock_rules_dropped $rules"
+foreach line $before {
+  puts $file "before_repair_$line"
+}
+foreach corner {slow fast} {
+  puts $file [format "setup_wns_%s_ps %.1f" $corner [worst_slack -corner $corner -max]]
+  puts $file [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -corner $corner -max]]
+  puts $file [format "hold_wns_%s_ps %.1f" $corner [worst_slack -corner $corner -min]]
+  puts $file [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -corner $corner -min]]
+}
+puts $file "cells_added $repaired"
+close $file
+
+# detailed routing starts only on a clean route with setup within 5% of
+# the period and hold within 5 ps at both corners
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {$setup < -0.05 * $period || $hold < -5} {
+  write_db $out/5_1_grt_late.odb
+  error [format "setup is %.1f ps and hold %.1f ps after global routing" $setup $hold]
+}
+
+save_stage 5_1_grt
