@@ -56,7 +56,9 @@ The block is a 2:1 rectangle, wider than tall. A 40 x 40 um area in its
 northeast corner holds no cells and no routing on M1 to M7; the process and
 temperature monitor beside the DAC interface is placed there by the chip.
 The block routes signals on M1 to M7. M8 and M9 carry its power mesh, fed
-from VDD and VSS bumps at a 50 um pitch.
+from VDD and VSS bumps in rows 50 um apart, the two rails alternating
+every 25 um along a row and from row to row, each with a 20 um pad over
+the M9 straps (``signoff/pni_top.power.toml`` holds the feed points).
 
 Software start-up
 -----------------
@@ -81,6 +83,23 @@ Production test
 Scan: 36 chains, ``scan_in[35:0]`` to ``scan_out[35:0]``, with
 ``test_mode`` high and ``scan_en`` high to shift. All three clock ports
 take the same 100 MHz scan clock. The chains invert.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - chains
+     - length (flops)
+     - run
+   * - 0 to 3, the top's own
+     - 1,238 to 1,239
+     - top-route-1, stitched database
+   * - 4 + 4p + c, chain c of partition p
+     - 687 to 688 in the partition, plus one exit flop in the top
+     - part-final-4, top-route-1
+
+The top's lengths are those of its stitched database; the top has not been
+routed yet, so they can still change with its next run.
 
 MBIST: load MBIST_START into the TAP instruction register with the core
 out of reset, wait at least 700 core cycles, then load MBIST_STATUS and

@@ -330,3 +330,17 @@ target named in the last column.
        3% per rail. A static drop is linear in load, which is why the
        measured drops may be scaled.
      - a heavier MBIST load, a missing power file
+   * - ``check-flat-timing``
+     - Setup and hold per mode at SS and FF, with the top's netlist and the
+       partition's in its eight instances, each with its own SPEF, one
+       corner a session; every net annotated, every instance linked, every
+       register clocked.
+     - a setup miss, a net without parasitics, a missing file, an unlinked
+       cell, a gated clock
+   * - ``check-clocks``
+     - Insertion and skew of each clock at both levels, and the slew at
+       every clock-tree pin within the SDC's or the kit's limit.
+     - a clock-path slew limit below the tree's
+   * - ``check-vt``
+     - SLVT at most 35% of the top's own cells and eight partitions.
+     - a netlist over the cap

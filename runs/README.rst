@@ -94,6 +94,26 @@ reached.
      - 0
      - 0
      - 35,809 cells, 50.5%, 922 SLVT
+   * - part-final-4
+     - pni_part
+     - b2b5797
+     - GDS, sign-off
+     - +14.0 (SS, sign-off)
+     - 0
+     - +11.3 (FF, sign-off)
+     - 0
+     - 0
+     - 35,811 cells, 50.5%, 922 SLVT
+   * - top-route-1
+     - pni_top
+     - 634da69, on part-final-3's views
+     - global route
+     - −256.3 (not repaired)
+     - −29,388
+     - −105.7 (FF)
+     - 100
+     - −
+     - 27,633 own cells
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -110,6 +130,15 @@ needs a recorded run. Its four chains hold 687 to 688 flops, since the RTL
 lost 32 dead lane-register flops. Detailed routing took 50 minutes at 8
 threads with the denser straps.
 
+part-final-4 adds each macro's own M5 straps (1.08 um) and is otherwise
+part-final-3: the same placement and clock tree, with detailed routing
+clean after six passes (50 minutes). Its sign-off figures are in the
+record of part-final-2 and in ``signoff/pending``.
+
+top-route-1 took the top on part-final-3's views from a new floorplan to
+global route, where it stopped on 100 overflows in the middle channel;
+its record is ``top-route-1.rst``.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
@@ -120,7 +149,10 @@ partition (RTL a9fbc1e).
 Records:
 
 * ``part-final-2.rst``: the strap pitch from the first routed partition's
-  drop, and SLVT in the repair after the clock tree.
+  drop, SLVT in the repair after the clock tree, and the macros' own
+  straps.
+* ``top-route-1.rst``: the top's first run past placement stops at global
+  route on the middle channel.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is
   not fenced into the middle channel.
 * ``part-place-1.rst``: the two-engine partition misses by 86 ps in the first

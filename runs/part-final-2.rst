@@ -61,5 +61,42 @@ and then:
      - 0
      - 400 of 37,001
 
-The tree's repair swapped 362 cells to SLVT. The results after routing are
-in the run table.
+The tree's repair swapped 362 cells to SLVT, and part-final-3 closed at
++12.6 ps setup (SS) and +10.9 ps hold (FF) after extraction.
+
+Sign-off's full run on part-final-3 passed everything but the drop and the
+record::
+
+  FAIL  ir  drop/VDD  0.506 % (at most 0.4), 3.54 mV at
+        g_engine[0].u_engine.u_table_phase.u_macro (6.34, 85.248)
+  FAIL  ir  drop/VSS  0.46914 % (at most 0.4), 3.28 mV at the same macro
+
+Sign-off feeds each macro's M4 supply bars at their middle, and the
+segment currents put most of the drop in the bar itself and in the two V4
+crossings where it met the straps on either side, 1 um away. Each macro
+now gets M5 straps of its own at 1.08 um (part-final-4), which the same
+placement and tree took through routing unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - drop, sign-off
+     - part-final-1
+     - part-final-3
+     - part-final-4
+   * - VDD
+     - 1.218%
+     - 0.506%
+     - 0.361%
+   * - VSS
+     - 1.108%
+     - 0.469%
+     - 0.406%
+
+The VSS figure of part-final-4 sits at ``clkbuf_macro_2``, a BUFx12 clock
+buffer in the notch between the two macros. The core's M5 straps stop at
+the macros' grid halo there, so its rail runs 3 um to the next strap. A
+grid with the core straps running up to the macro edges is the next step;
+it has not been run. part-final-4 passed the other 26 judged checks of
+sign-off's full run, and its figures are recorded in ``runs/signoff.csv``.

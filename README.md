@@ -2,31 +2,33 @@
 
 Kestrel-PNI is the phase-noise and IQ impairment injector of one RF channel of a vector signal generator's baseband ASIC. It rotates a stream of eight complex 16-bit samples per clock (8 GS/s at 1.0 GHz) by a synthesized phase-noise phase (a sum of 512 software-loaded tones) plus an NCO frequency shift, then applies a 2x2 gain and phase imbalance matrix, a DC offset and saturation, with a fixed latency of 12 core cycles. It is built in ASAP7 for 1.0 GHz at the slow corner, as a top level (`pni_top`) holding eight copies of one hardened partition (`pni_part`), with full scan and March C- memory BIST through an IEEE 1149.1 TAP.
 
-![placed partition](runs/images/pni_part_place.png)
+![routed partition](runs/images/pni_part_final.png)
 
-The design is **not signed off**. Both levels have been taken through placement; the open items are in `signoff/pending` and in the table below.
+The design is **not signed off**. The open items stand in `signoff/pending`, each with its figure, and in the table below. The RTL is frozen (see `doc/specification.rst`, Status).
 
 ## Targets and results
 
-Figures come from the runs in `runs/README.rst`, where each names its commit. Placement figures are at the slow corner with ideal clocks, scan flops, clock gates, 5% OCV and 30 ps setup uncertainty.
+Figures come from the runs in `runs/README.rst`, where each names its commit. Slack is at the slow corner (SS) for setup and the fast corner (FF) for hold, with extracted parasitics, 5% OCV and the specification's uncertainty.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition placed | 1.0 GHz, WNS within 50 ps before routing | WNS −4.5 ps, TNS −33.6 ps | ci-1 (be43218) |
-| core clock, top placed | 1.0 GHz, WNS within 50 ps before routing | WNS −9.6 ps, TNS −13.0 ps | top-place-1 (073a3e4) |
-| I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off check (59b1be9) |
-| throughput | 8 samples per cycle | 8.000 | bench `workload` (59b1be9) |
-| partition utilization | 52% at the final database | 48.2% at placement | ci-1 |
-| die | 2:1, wider than tall | 494.64 x 247.32 um | top-place-1 |
-| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-place-1 |
-| SLVT share of cells | at most 35% | 0% at placement (LVT 18%, RVT 82%) | ci-1 |
-| cells in all | about 230,000 | 227,264 at first synthesis (`ENGINES` = 1) | doc/specification.rst |
-| scan chains | 4 a partition, 4 at the top, within 2% | not on the landed flow yet | open |
-| MBIST on every macro, final netlist | passing | RTL bench only; its MBIST run is open (`signoff/pending`) | open |
-| static IR drop per rail | 2.0% top, 0.4% partition | not run | open |
-| setup and hold in every mode, both corners | met | not run (no routed database yet) | open |
+| core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +14.0 ps (SS), hold +11.3 ps (FF), sign-off slack 72 of 72 items | part-final-4 (b2b5797) |
+| core clock, top | 1.0 GHz, met in every mode | not routed; −256.3 ps setup at global route before repair | top-route-1 (634da69) |
+| I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off goals (top) |
+| throughput | 8 samples per cycle | 8.000 | bench `workload` |
+| partition utilization | 52% at the final database | 50.90% | part-final-4 |
+| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-route-1 |
+| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-route-1 |
+| keep-out | 40 x 40 um, no cells, no M1 to M7 | held at placement; not checked on a routed top | top-route-1 |
+| SLVT share of cells | at most 35% | 2.4% (922 SLVT cells in each partition, none in the top) | part-final-4, top-route-1 |
+| cells in all | about 230,000 (estimate) | 314,121 placed (8 x 35,811 and 27,633 of the top's own) | part-final-4, top-route-1 |
+| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,238 to 1,239 (0.08%, stitched database) | part-final-4, top-route-1 |
+| scan shift on the final netlist | every chain flushes | partition: all four; top: not routed | part-final-4 |
+| MBIST on every macro, final netlist | passing | partition passes; top netlist after the tree: 16 of 16 done, none failed | part-final-4, top-route-1 |
+| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.361%, VSS 0.406%; top not run | part-final-4 |
+| DRC and LVS | no class of error beyond a stock block's | partition passes both; top not run | part-final-4 |
 
-What is closed: the specification, the reference model and bench (ten of eleven runs pass in sign-off's bench check), the full RTL at both levels, and both levels placed on their floorplans within 5% of the period. What is open: the bench's MBIST run, mutants and coverage, scan stitching, the clock trees, routing, GDS and every layout and timing check of sign-off.
+The partition passes every check of sign-off's full run but its VSS drop (26 checks passed). The top has no routed database yet: its run stops at global route on 100 overflows in the middle channel (`runs/top-route-1.rst`), so its layout and timing checks cannot run; its lock, design, bench, coverage, mutants and goals checks pass.
 
 ## Layout of the repository
 
@@ -35,22 +37,23 @@ What is closed: the specification, the reference model and bench (ten of eleven 
 | `rtl/` | SystemVerilog RTL, one module per file; `rtl/models/` the macros' simulation models |
 | `tb/` | reference model and self-checking top-level testbench (`tb/runs.txt` lists its runs) |
 | `doc/` | specification, interface manual, design review, verification plan, integration notes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the constraints by mode in `flow/sdc/` |
-| `signoff/` | sign-off configurations, the locked limits, and `pending` (open items) |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, make fragments, and the constraints by mode in `flow/sdc/` |
+| `signoff/` | sign-off configurations, the locked limits, the top's bump feed points, and `pending` (open items) |
 | `scripts/` | the project's own checks and generators |
-| `tests/cases/` | inputs of the project's own checks |
+| `tests/cases/` | inputs of the project's own checks, planted faults among them |
 | `runs/` | run table, run records, layout pictures |
 
 ## Tools
 
-The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus Verilog, and the ASAP7 kit of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). Sign-off is the installed `signoff` command, which the project configures in `signoff/` and never modifies; only its `SIGNOFF PASS` counts as signed off.
+The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus Verilog, and the ASAP7 kit of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). Sign-off is the installed `signoff` command, which the project configures in `signoff/` and never modifies; only its `SIGNOFF PASS` counts as signed off. What the command does not measure (scan chains and their flush, MBIST on the final netlist, flat timing, clock trees, Vt share, floorplan targets, the drop at the specification's load) is checked by the project's own scripts, listed in `doc/verification.rst`.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: sign-off function checks of both levels (lock, design, bench, mutants), the partition's flow through placement with its checks, `signoff --early` on both levels, the floorplan check and the four-state check |
-| `make part` | the partition from synthesis through placement |
-| `make top` | the top from synthesis through placement |
+| `make check` | the test command: sign-off function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through placement with its checks, `signoff --early` on both levels, the floorplan check and the four-state check, each project check also on a planted fault |
+| `make part-final` | the partition to GDS, with its views for the top (LEF, Liberty per corner) |
+| `make top-final top-views` | the top to GDS, with its hand-off views |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count so that runs repeat exactly.
