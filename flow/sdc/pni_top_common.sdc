@@ -60,8 +60,13 @@ if {$clocking eq "functional"} {
   # moves scan_in and samples scan_out only at the 10 ns scan clock.
   set_multicycle_path -setup 10 -from [get_ports {scan_in[*]}]
   set_multicycle_path -hold 9 -from [get_ports {scan_in[*]}]
-  set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
-  set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+  # scan_out is tied low until the chains are stitched into the placed
+  # netlist, and an exception that matches no path is an error
+  set scan_out_sources [get_fanin -to [get_ports {scan_out[*]}] -startpoints_only -only_cells]
+  if {[llength [get_cells -quiet -filter "ref_name =~ SDFH*" $scan_out_sources]] > 0} {
+    set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+    set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+  }
 
   # register interface clock
   set axi [at_mean_arrival aclk]
