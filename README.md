@@ -51,9 +51,11 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: sign-off function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through placement with its checks, `signoff --early` on both levels, the floorplan check and the four-state check, each project check also on a planted fault |
+| `make check` | the test command: sign-off function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through placement with its checks, `signoff --early` on both levels, the floorplan check and the four-state check, each also on a planted fault |
 | `make part-final` | the partition to GDS, with its views for the top (LEF, Liberty per corner) |
 | `make top-final top-views` | the top to GDS, with its hand-off views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
+
+`make signoff` reaches GDS for the partition only: the top's global route stops on overflow (run top-route-1), and the top's sign-off and the project checks that need its final database then fail, as `signoff/pending` lists.
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count so that runs repeat exactly.
