@@ -285,8 +285,11 @@ Project checks
 Sign-off does not trace scan chains, simulate MBIST on the final netlist,
 time across the hierarchy or measure the floorplan targets, so the project
 checks these itself. Each check prints a PASS or FAIL line per item, exits
-non-zero on a miss, and has a planted fault that it must report, run by the
-target named in the last column.
+non-zero on a miss, and has planted faults that it must report, run by the
+same target with ``-fault`` appended (``-planted`` for the three
+simulation targets). ``make signoff`` runs them all after the sign-off
+command; CI runs the four-state check and the floorplan check on the
+placed partition.
 
 .. list-table::
    :header-rows: 1
