@@ -23,8 +23,8 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | SLVT share of cells | at most 35% | 2.4% (922 SLVT cells in each partition, none in the top) | part-final-4, top-route-1 |
 | cells in all | about 230,000 (estimate) | 314,121 placed (8 x 35,811 and 27,633 of the top's own) | part-final-4, top-route-1 |
 | scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,238 to 1,239 (0.08%, stitched database) | part-final-4, top-route-1 |
-| scan shift on the final netlist | every chain flushes | partition: all four; top: not routed | part-final-4 |
-| MBIST on every macro, final netlist | passing | partition passes; top netlist after the tree: 16 of 16 done, none failed | part-final-4, top-route-1 |
+| scan shift on the final netlist | every chain flushes | partition: all four; top not routed (an earlier clock-tree netlist of the top flushed all 36) | part-final-4 |
+| MBIST on every macro, final netlist | passing | partition passes; on an earlier clock-tree netlist of the top, 16 of 16 done and none failed | part-final-4 |
 | static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.361%, VSS 0.406%; top not run | part-final-4 |
 | DRC and LVS | no class of error beyond a stock block's | partition passes both; top not run | part-final-4 |
 
