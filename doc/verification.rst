@@ -247,10 +247,11 @@ Known weaknesses
 Surviving mutants
 -----------------
 
-Sign-off's mutant check passes at both levels (top: 26 of 30 caught, 20 of
-20 in control logic, on the bench of commit 138f512), with the survivors
-below. Each needs a better test rather than a change of the design. The
-mutants are drawn at random, so a run lists the ones it drew.
+Sign-off's mutant check passes at both levels on the bench of commit
+138f512 (top: 26 of 30 caught, 20 of 20 in control logic), with the
+survivors below; the partition's run on part-final-4 left the two
+``pni_part`` ones. Each needs a better test rather than a change of the
+design. The mutants are drawn at random, so a run lists the ones it drew.
 
 .. list-table::
    :header-rows: 1
@@ -273,11 +274,6 @@ mutants are drawn at random, so a run lists the ones it drew.
    * - ``pni_part`` frame-end flag pipeline reset value, strobe reset
      - a spurious strobe right after reset carries a zero partial phase,
        which equals the true one
-   * - ``pni_mbist`` reset of the read-check pipeline inverted (partition
-       level, before the fault run faulted every partition)
-     - with the check never armed no failure is recorded; the fault run now
-       covers it, and the partition's mutant check has not been repeated
-       since
 
 Project checks
 --------------
