@@ -22,14 +22,19 @@ module pni_phase #(
   localparam logic [21:0] BEAT_AT_RESET = 22'd2;
 
   // frame sum: three adder levels, strobe beside them
-  logic [31:0] level_1 [4];
+  // Partitions p and p+4 face each other across the middle channel, so the
+  // first level adds the two of a column where their registers stand, and
+  // one word a column runs along the channel instead of two.
+  localparam int COLUMNS = PARTS / 2;
+
+  logic [31:0] level_1 [COLUMNS];
   logic [31:0] level_2 [2];
   logic [31:0] frame_value;
   logic [2:0]  strobe_pipe;
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
-      level_1[index] <= partial[(2*index)*32 +: 32] + partial[(2*index+1)*32 +: 32];
+    for (int column = 0; column < COLUMNS; column++) begin
+      level_1[column] <= partial[column*32 +: 32] + partial[(column+COLUMNS)*32 +: 32];
     end
     for (int index = 0; index < 2; index++) begin
       level_2[index] <= level_1[2*index] + level_1[2*index+1];

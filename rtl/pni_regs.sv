@@ -24,7 +24,7 @@ module pni_regs #(
   output logic [9:0]           cfg_addr,
   output logic [31:0]          cfg_wdata,
   input  logic [PARTS-1:0]     cfg_rsp_valid,
-  input  logic [PARTS*32-1:0]  cfg_rsp_rdata,
+  input  logic [PARTS/2*32-1:0] cfg_rsp_rdata,   // one word a column, zero unless a partition answered
   input  logic [PARTS-1:0]     cfg_rsp_error
 );
 
@@ -121,10 +121,8 @@ module pni_regs #(
 
   always_comb begin
     gathered_rdata = '0;
-    for (int part = 0; part < PARTS; part++) begin
-      if (cfg_rsp_valid[part]) begin
-        gathered_rdata = gathered_rdata | cfg_rsp_rdata[part*32 +: 32];
-      end
+    for (int column = 0; column < PARTS / 2; column++) begin
+      gathered_rdata = gathered_rdata | cfg_rsp_rdata[column*32 +: 32];
     end
   end
 

@@ -170,20 +170,20 @@ module pni_top
   end
 
   // core registers and configuration bus
-  logic                run_shadow;
-  logic [31:0]         nco_shadow;
-  logic                apply_pending;
-  logic [15:0]         apply_target;
-  logic                apply_hit;
-  logic                apply_lanes;
-  logic                run_active;
-  logic [PARTS-1:0]    cfg_valid;
-  logic                cfg_write;
-  logic [9:0]          cfg_addr;
-  logic [31:0]         cfg_wdata;
-  logic [PARTS-1:0]    cfg_rsp_valid;
-  logic [PARTS*32-1:0] cfg_rsp_rdata;
-  logic [PARTS-1:0]    cfg_rsp_error;
+  logic                  run_shadow;
+  logic [31:0]           nco_shadow;
+  logic                  apply_pending;
+  logic [15:0]           apply_target;
+  logic                  apply_hit;
+  logic                  apply_lanes;
+  logic                  run_active;
+  logic [PARTS-1:0]      cfg_valid;
+  logic                  cfg_write;
+  logic [9:0]            cfg_addr;
+  logic [31:0]           cfg_wdata;
+  logic [PARTS-1:0]      cfg_rsp_valid;
+  logic [PARTS/2*32-1:0] cfg_rsp_rdata;
+  logic [PARTS-1:0]      cfg_rsp_error;
 
   pni_regs #(.PARTS(PARTS), .ENGINES(ENGINES)) u_regs (
     .clk           (clk),
@@ -288,6 +288,8 @@ module pni_top
   // partitions with the registers beside them
   logic [PARTS-1:0] out_valid;
   logic [255:0]     out_data;
+  logic [PARTS-1:0] part_rsp_valid;
+  logic [31:0]      part_rsp_rdata [PARTS];
 
   for (genvar part = 0; part < PARTS; part++) begin : g_part
     logic [31:0] trunk_in_data;
@@ -348,14 +350,12 @@ module pni_top
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         cfg_rsp_valid[part] <= 1'b0;
-        cfg_rsp_rdata[32*part +: 32] <= '0;
         cfg_rsp_error[part] <= 1'b0;
         part_done[part] <= 1'b0;
         part_fail[2*ENGINES*part +: 2*ENGINES] <= '0;
         partial_strobe[part] <= 1'b0;
       end else begin
         cfg_rsp_valid[part] <= rsp_valid_p;
-        cfg_rsp_rdata[32*part +: 32] <= rsp_rdata_p;
         cfg_rsp_error[part] <= rsp_error_p;
         part_done[part] <= bist_done_p;
         part_fail[2*ENGINES*part +: 2*ENGINES] <= bist_fail_p;
@@ -397,6 +397,28 @@ module pni_top
 
     assign out_valid[part] = trunk_out_valid;
     assign out_data[32*part +: 32] = trunk_out_data;
+    assign part_rsp_valid[part] = rsp_valid_p;
+    assign part_rsp_rdata[part] = rsp_rdata_p;
+  end
+
+  // read data by column
+  // partitions p and p+4 face each other across the middle channel and
+  // answer into one register between them, so four words run along the
+  // channel to the register block instead of eight
+  for (genvar column = 0; column < PARTS / 2; column++) begin : g_column
+    logic [31:0] south_rdata;
+    logic [31:0] north_rdata;
+
+    assign south_rdata = part_rsp_valid[column] ? part_rsp_rdata[column] : 32'd0;
+    assign north_rdata = part_rsp_valid[column+PARTS/2] ? part_rsp_rdata[column+PARTS/2] : 32'd0;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        cfg_rsp_rdata[32*column +: 32] <= '0;
+      end else begin
+        cfg_rsp_rdata[32*column +: 32] <= south_rdata | north_rdata;
+      end
+    end
   end
 
   // stream output register beside the east pins
