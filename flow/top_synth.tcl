@@ -34,6 +34,12 @@ yosys proc
 techmap w:* a:keep %i %ci1 {t:$*dff*} %i
 setattr -set keep 1 w:* a:keep %i %ci1 {t:$_*DFF*} %i
 
+# slang reads an unpacked register array as a memory, whose words the memory
+# passes of synth merge into wide rows (lane_ramp[0][100] for lane_ramp[2][18]);
+# mapped word by word here, the flops keep the names of the rtl
+memory_collect
+memory_map
+
 # the netlist names the partition as a plain macro, so its rtl parameters go
 setparam -unset ENGINES -unset engine t:$::env(PART)
 
