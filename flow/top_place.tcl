@@ -104,6 +104,23 @@ proc port_of {flop} {
   return NULL
 }
 
+# the nets that the gates on a net drive, flops and blocks aside
+proc forward_nets {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $::flop_names $gate] || [[$gate getMaster] isBlock]} {
+      continue
+    }
+    foreach other [$gate getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        lappend found [$other getNet]
+      }
+    }
+  }
+  return $found
+}
+
 # flops that capture a partition's outputs, directly or behind one gate
 proc returns {partition} {
   set found {}
@@ -111,7 +128,7 @@ proc returns {partition} {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    foreach net [concat [list [$iterm getNet]] [next_nets [$iterm getNet]]] {
+    foreach net [concat [list [$iterm getNet]] [forward_nets [$iterm getNet]]] {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" &&
             [dict exists $::flop_names [$load getInst]]} {
@@ -214,6 +231,11 @@ dict for {index inst} $parts {
   set south {}
   set north {}
   foreach flop $members {
+    # a column's read data register takes both partitions' returns, and
+    # stands beside the first
+    if {$flop in $guided} {
+      continue
+    }
     set pin [pin_of $flop $inst]
     if {$pin eq "NULL"} {
       error "[$flop getName] reaches no pin of [$inst getName]"
