@@ -238,9 +238,9 @@ $(TOP_DIR)/4_1_stitch.odb: $(TOP_DIR)/stamps/4_1_stitch.stamp
 # of their own, with aclk, tck and the partitions' registers brought to the
 # clk registers' mean at the slow corner within the balance tolerance
 TOP_CTS_BUFFERS := $(foreach size,4 8 12,BUFx$(size)_ASAP7_75t_$(firstword $(TOP_VT_TAG)))
-# fewer and longer segments than the tree builder's default, which took the
-# top's registers to 560 ps at the slow corner
-TOP_CTS_OPTIONS := -distance_between_buffers 120
+# segments of 60 um: at 120 the tree's nets came out at global route up to
+# 1.7 times their placement estimate, 100 to 200 ps a stage
+TOP_CTS_OPTIONS := -distance_between_buffers 60
 TOP_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_$(firstword $(TOP_VT_TAG))
 TOP_CTS_BALANCE_PS := 12
 # sign-off bounds clock slew at 60 ps at the typical corner, which the slow

@@ -202,10 +202,17 @@ set middle_y [mean $pin_y]
 set port_box [[$block findBTerm clk] getBBox]
 set entry [clock_buffer entry $clock_net [expr {([$port_box xMin] + [$port_box xMax]) / 2}] \
   [expr {[[$block getCoreArea] yMin] + 1000}]]
-set root [clock_buffer root $entry [mean $column_x] $middle_y]
+# routed, a branch of 110 um or more came out 1.6 times its placement
+# estimate, so each long branch gets a buffer at its middle: the one from the
+# entry rises through the column channel between the middle two columns
+set root_x [mean $column_x]
+set entry_y [expr {[[$block getCoreArea] yMin] + 1000}]
+set rise [clock_buffer rise $entry $root_x [expr {($entry_y + $middle_y) / 2}]]
+set root [clock_buffer root $rise $root_x $middle_y]
 foreach half {0 1} {
   set pair [lrange $column_x [expr {2 * $half}] [expr {2 * $half + 1}]]
-  set half_net [clock_buffer half_$half $root [mean $pair] $middle_y]
+  set feed [clock_buffer feed_$half $root [expr {($root_x + [mean $pair]) / 2}] $middle_y]
+  set half_net [clock_buffer half_$half $feed [mean $pair] $middle_y]
   foreach x $pair {
     set column_net [clock_buffer column_[lsearch $column_x $x] $half_net $x $middle_y]
     foreach iterm [dict get $columns $x] {
