@@ -26,8 +26,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # in sign-off's analysis; at the core's pitch the bar itself and its two V4
 # crossings held most of the 0.5% drop, so each macro gets M5 straps of its
 # own at a quarter of that pitch
+# the core straps run up to the macro edges: with the placement halo here
+# too, a clock buffer in the notch between two macros sat 3 um of rail from
+# the nearest VSS strap and dropped 0.41%
 define_pdn_grid -name macros -macro -cells $::env(PART_MACROS) -voltage_domains CORE \
-  -halo [lrepeat 4 $::env(FLOOR_MACRO_HALO_UM)]
+  -halo [lrepeat 4 $::env(PDN_MACRO_HALO_UM)]
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$pitch / 4}] -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
