@@ -69,27 +69,49 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -digits 1 >> $reports/5_1_grt_before_repair.txt
 
+# lockup latches back to DLLx1 after a repair, as in the tree's stage
+proc restore_lockups {} {
+  set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_[lindex $::env(TOP_VT_TAG) 0]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_lockup_top_* [$inst getName]] && [$inst getMaster] ne $lockup_master} {
+      $inst swapMaster $lockup_master
+    }
+  }
+}
+
+# the repaired cells legalized and rerouted
+proc reroute {} {
+  detailed_placement
+  set overflow [route_overflow -end_incremental -allow_congestion -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
+    -congestion_report_file $::reports/5_1_congestion.rpt]
+  stop_on_overflow $overflow
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -global_routing
+  return $overflow
+}
+
 # repair on the routed estimate, only where the tree's stage left a miss
 set cells_before [llength [$block getInsts]]
+set hold_rounds 0
 if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(TOP_HOLD_MARGIN_PS) / 2.0} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
-  # lockup latches back to DLLx1, as in the tree's stage
-  set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_[lindex $::env(TOP_VT_TAG) 0]]
-  foreach inst [$block getInsts] {
-    if {[string match scan_lockup_top_* [$inst getName]] && [$inst getMaster] ne $lockup_master} {
-      $inst swapMaster $lockup_master
-    }
+  restore_lockups
+  set overflow [reroute]
+
+  # legalizing and rerouting 300 hold buffers took hold at the fast corner
+  # from +5.0 to -14.0 ps (run top-route-2), so hold is repaired again on
+  # the new routes while it misses
+  while {$hold_rounds < 2 && [worst_slack -min] < 0} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
+    restore_lockups
+    set overflow [reroute]
+    incr hold_rounds
   }
-  detailed_placement
-  set overflow [route_overflow -end_incremental -allow_congestion -congestion_iterations $::env(TOP_ROUTE_ITERATIONS) \
-    -congestion_report_file $reports/5_1_congestion.rpt]
-  stop_on_overflow $overflow
-  check_placement -verbose
-  global_connect
-  estimate_parasitics -global_routing
 }
 set repaired [expr {[llength [$block getInsts]] - $cells_before}]
 
@@ -112,6 +134,7 @@ foreach corner {slow fast} {
   puts $file [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -corner $corner -min]]
 }
 puts $file "cells_added $repaired"
+puts $file "hold_rounds_after_reroute $hold_rounds"
 close $file
 
 # detailed routing starts only on a clean route with setup within 5% of
