@@ -104,6 +104,16 @@ reached.
      - 0
      - 0
      - 35,811 cells, 50.5%, 922 SLVT
+   * - part-final-5
+     - pni_part
+     - ee9c94a
+     - GDS, sign-off
+     - +14.0 (SS, sign-off)
+     - 0
+     - +11.3 (FF, sign-off)
+     - 0
+     - 0
+     - 35,811 cells, 50.5%, 922 SLVT
    * - top-route-1
      - pni_top
      - 634da69, on part-final-3's views
@@ -134,6 +144,13 @@ part-final-4 adds each macro's own M5 straps (1.08 um) and is otherwise
 part-final-3: the same placement and clock tree, with detailed routing
 clean after six passes (50 minutes). Its sign-off figures are in the
 record of part-final-2 and in ``signoff/pending``.
+
+part-final-5 lets the core's straps run up to the macro edges (the macro
+grid had the placement halo of 2.16 um) and is otherwise part-final-4:
+placement, tree and slack came out the same, and the views differ by
+0.006 ps of clock insertion. The drop fell to 0.33% on VDD (2.28 mV) and
+0.32% on VSS (2.24 mV), from 0.361% and 0.406%, and every check of
+sign-off's full run passes.
 
 top-route-1 took the top on part-final-3's views from a new floorplan to
 global route, where it stopped on 100 overflows in the middle channel;

@@ -12,7 +12,7 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +14.0 ps (SS), hold +11.3 ps (FF), sign-off slack 72 of 72 items | part-final-4 (b2b5797) |
+| core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +14.0 ps (SS), hold +11.3 ps (FF), sign-off slack 72 of 72 items | part-final-5 (ee9c94a) |
 | core clock, top | 1.0 GHz, met in every mode | not routed; −256.3 ps setup at global route before repair | top-route-1 (634da69) |
 | I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off goals (top) |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
@@ -25,10 +25,10 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,238 to 1,239 (0.08%, stitched database) | part-final-4, top-route-1 |
 | scan shift on the final netlist | every chain flushes | partition: all four; top not routed (an earlier clock-tree netlist of the top flushed all 36) | part-final-4 |
 | MBIST on every macro, final netlist | passing | partition passes; on an earlier clock-tree netlist of the top, 16 of 16 done and none failed | part-final-4 |
-| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.361%, VSS 0.406%; top not run | part-final-4 |
+| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top not run | part-final-5 |
 | DRC and LVS | no class of error beyond a stock block's | partition passes both; top not run | part-final-4 |
 
-The partition passes every check of sign-off's full run but its VSS drop (26 checks passed). The top has no routed database yet: its run stops at global route on 100 overflows in the middle channel (`runs/top-route-1.rst`), so its layout and timing checks cannot run; its lock, design, bench, coverage, mutants and goals checks pass.
+The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top has no routed database yet: its run stops at global route on 100 overflows in the middle channel (`runs/top-route-1.rst`), so its layout and timing checks cannot run; its lock, design, bench, coverage, mutants and goals checks pass.
 
 ## Layout of the repository
 
