@@ -313,29 +313,66 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/5_1_grt.stamp
 $(TOP_DIR)/stamps/5_2_route.stamp: $(TOP_DIR)/5_1_grt.odb
 $(TOP_DIR)/stamps/5_2_route.stamp: STAGE_INPUTS = flow/top_route.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
   $(TOP_SDC) $(TOP_DIR)/5_1_grt.odb
-$(TOP_DIR)/stamps/5_2_route.stamp: STAGE_SETTINGS = $(TOP_ROUTE_SETTINGS) $(TOP_CORNERS)
+$(TOP_DIR)/stamps/5_2_route.stamp: STAGE_SETTINGS = $(TOP_ROUTE_SETTINGS) TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) \
+  $(TOP_CORNERS)
+
+# a cap on the router's passes for a first look at a routed top; empty
+# leaves the router its own count. A capped run that ends with violations
+# stops the stage as any other, with its database kept as 5_2_route_failed
+TOP_ROUTE_END_ITER ?=
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_2_route.stamp
-	$(call top_openroad,flow/top_route.tcl,5_2_route,$(TOP_ROUTE_SETTINGS) $(TOP_CORNERS))
+	$(call top_openroad,flow/top_route.tcl,5_2_route,$(TOP_ROUTE_SETTINGS) TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) \
+	  $(TOP_CORNERS))
 	@grep -E "^(router|antenna|unrouted|wire_length_um)" $(TOP_DIR)/reports/5_2_route_summary.txt
+
+# repair on the extracted layout, one mode a session (setup and hold in the
+# functional mode, hold in the others), then one session routes the nets of
+# every cell that they added or resized
+TOP_ECO_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS)
+TOP_ECO_FROM_5_3_eco_func := 5_2_route
+TOP_ECO_FROM_5_4_eco_shift := 5_3_eco_func
+TOP_ECO_FROM_5_5_eco_capture := 5_4_eco_shift
+TOP_ECO_FROM_5_6_eco_mbist := 5_5_eco_capture
+TOP_ECO_FROM_5_7_eco_route := 5_6_eco_mbist
+TOP_ECO_STAGES := 5_3_eco_func 5_4_eco_shift 5_5_eco_capture 5_6_eco_mbist 5_7_eco_route
+TOP_FINISH_FROM := 5_2_route
+
+top-eco: $(TOP_DIR)/5_7_eco_route.odb
+.PHONY: top-eco
+
+# stage: its stamp, from the stage before it, and its database
+define top_eco_stage
+$(TOP_DIR)/stamps/$(1).stamp: $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
+$(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
+  $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
+$(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS)
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp
+	$$(call top_openroad,flow/top_eco.tcl,$(1),MODE=$(lastword $(subst _, ,$(1))) \
+	  TOP_ECO_STEP=$(if $(filter 5_7_eco_route,$(1)),route,repair) TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
+	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS))
+	@cat $(TOP_DIR)/reports/$(1)_summary.txt
+endef
+$(foreach stage,$(TOP_ECO_STAGES),$(eval $(call top_eco_stage,$(stage))))
 
 # finish: fill, final database, netlist, parasitics and GDS
 TOP_FILL_CELLS := $(foreach tag,$(TOP_VT_TAG),\
   $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(tag)))
 TOP_CELL_GDS := $(foreach tag,$(TOP_VT_TAG),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 TOP_FINISH_SETTINGS = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_ROUTE_SDC=$(TOP_ROUTE_SDC) \
-  TOP_KEEPOUT_UM=$(TOP_KEEPOUT_UM)
+  TOP_KEEPOUT_UM=$(TOP_KEEPOUT_UM) TOP_FINISH_FROM=$(TOP_FINISH_FROM)
 
 top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/6_final.png $(TOP_DIR)/reports/6_keepout.txt \
            $(TOP_DIR)/reports/6_timing_summary.txt
 
-$(TOP_DIR)/stamps/6_final.stamp: $(TOP_DIR)/5_2_route.odb
+$(TOP_DIR)/stamps/6_final.stamp: $(TOP_DIR)/$(TOP_FINISH_FROM).odb
 $(TOP_DIR)/stamps/6_final.stamp: STAGE_INPUTS = flow/top_finish.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
-  $(TOP_SDC) $(TOP_DIR)/5_2_route.odb
+  $(TOP_SDC) $(TOP_DIR)/$(TOP_FINISH_FROM).odb
 $(TOP_DIR)/stamps/6_final.stamp: STAGE_SETTINGS = $(TOP_FINISH_SETTINGS) $(TOP_CORNERS)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/6_final.stamp
-	$(call top_openroad,flow/top_finish.tcl,6_final,$(TOP_FINISH_SETTINGS) $(TOP_CORNERS))
+	$(call top_openroad,flow/top_finish.tcl,6_final,TOP_FINISH_FROM=$(TOP_FINISH_FROM) $(TOP_FINISH_SETTINGS) $(TOP_CORNERS))
 	@grep -E "^(setup|hold|cells|utilization)" $(TOP_DIR)/reports/6_final_summary.txt
 
 $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb

@@ -1,5 +1,5 @@
 source flow/top_corners.tcl
-open_stage 5_2_route
+open_stage $::env(TOP_FINISH_FROM)
 set ::clock_tree_built 1
 read_mode_sdc $::env(TOP_ROUTE_SDC)
 

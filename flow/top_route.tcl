@@ -12,9 +12,13 @@ if {![grt::have_routes]} {
 # detailed routing, on the layers of the global route
 set_routing_layers -signal M2-M7 -clock $::env(TOP_ROUTE_CLOCK_LAYERS)
 set_thread_count $::env(NUM_THREADS)
+set passes {}
+if {$::env(TOP_ROUTE_END_ITER) ne ""} {
+  set passes [list -droute_end_iter $::env(TOP_ROUTE_END_ITER)]
+}
 detailed_route \
   -output_drc $reports/5_2_route_drc.rpt \
-  -verbose 1
+  -verbose 1 {*}$passes
 set violations [drt::detailed_route_num_drvs]
 
 # antennas
