@@ -247,10 +247,10 @@ Known weaknesses
 Surviving mutants
 -----------------
 
-Sign-off's mutant check passes at both levels on the bench of commit
-138f512 (top: 26 of 30 caught, 20 of 20 in control logic), with the
-survivors below; the partition's run on part-final-4 left the two
-``pni_part`` ones. Each needs a better test rather than a change of the
+Sign-off's mutant check passes at both levels on the RTL of commit
+496c7ea, in runs part-final-5 and top-final-1, with the survivors below;
+the top's run left the four in ``pni_engine``, ``pni_tap`` and
+``pni_mbist_ctl``, and the partition's run the two in ``pni_part``. Each needs a better test rather than a change of the
 design. The mutants are drawn at random, so a run lists the ones it drew.
 
 .. list-table::

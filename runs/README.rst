@@ -124,6 +124,26 @@ reached.
      - 100
      - −
      - 27,633 own cells
+   * - top-route-2
+     - pni_top
+     - 495bb8b, on part-final-4's views
+     - detailed route (stopped)
+     - −39.4 (global route)
+     - −421.5
+     - +4.9 (FF)
+     - 0
+     - −
+     - as top-final-1
+   * - top-final-1
+     - pni_top
+     - 6b2e29e, on part-final-5's views
+     - GDS, two routing passes
+     - −131.6 (SS, extracted)
+     - −8,706.9
+     - −56.8 (FF)
+     - 0
+     - 18,112
+     - 29,793 own cells, 72.1%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -156,6 +176,14 @@ top-route-1 took the top on part-final-3's views from a new floorplan to
 global route, where it stopped on 100 overflows in the middle channel;
 its record is ``top-route-1.rst``.
 
+top-route-2 and top-final-1 carry the top's changes after top-route-1
+(column merge in the RTL, shorter clock-tree segments, a second hold
+repair at global route) and clear the middle channel's overflow. Both gave
+the same figures to global route. top-final-1 was routed in two passes,
+which left 18,112 violations, nine in ten of them in the middle channel
+over partition 1, and was finished, streamed and signed off from that
+database; its record is ``top-final-1.rst``.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
@@ -168,6 +196,8 @@ Records:
 * ``part-final-2.rst``: the strap pitch from the first routed partition's
   drop, SLVT in the repair after the clock tree, and the macros' own
   straps.
+* ``top-final-1.rst``: the middle channel cleared at global route, and
+  the top's first detailed route, GDS and sign-off.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is

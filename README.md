@@ -13,22 +13,22 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +14.0 ps (SS), hold +11.3 ps (FF), sign-off slack 72 of 72 items | part-final-5 (ee9c94a) |
-| core clock, top | 1.0 GHz, met in every mode | not routed; −256.3 ps setup at global route before repair | top-route-1 (634da69) |
+| core clock, top | 1.0 GHz, met in every mode | setup −131.6 ps (SS), hold −56.8 ps (FF) on a layout with 18,112 routing violations | top-final-1 (6b2e29e) |
 | I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off goals (top) |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
-| partition utilization | 52% at the final database | 50.90% | part-final-4 |
-| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-route-1 |
-| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-route-1 |
-| keep-out | 40 x 40 um, no cells, no M1 to M7 | held at placement; not checked on a routed top | top-route-1 |
-| SLVT share of cells | at most 35% | 2.4% (922 SLVT cells in each partition, none in the top) | part-final-4, top-route-1 |
-| cells in all | about 230,000 (estimate) | 314,121 placed (8 x 35,811 and 27,633 of the top's own) | part-final-4, top-route-1 |
-| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,238 to 1,239 (0.08%, stitched database) | part-final-4, top-route-1 |
-| scan shift on the final netlist | every chain flushes | partition: all four; top not routed (an earlier clock-tree netlist of the top flushed all 36) | part-final-4 |
-| MBIST on every macro, final netlist | passing | partition passes; on an earlier clock-tree netlist of the top, 16 of 16 done and none failed | part-final-4 |
-| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top not run | part-final-5 |
-| DRC and LVS | no class of error beyond a stock block's | partition passes both; top not run | part-final-4 |
+| partition utilization | 52% at the final database | 50.90% | part-final-5 |
+| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-1 |
+| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-1 |
+| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-1 |
+| SLVT share of cells | at most 35% | 2.3% of 316,281 cells (922 SLVT in each partition, none in the top's own) | part-final-5, top-final-1 |
+| cells in all | about 230,000 (estimate) | 316,281 in the final netlists (8 x 35,811 and the top's own) | part-final-5, top-final-1 |
+| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,189 to 1,190 (0.08%), traced on the final databases | part-final-5, top-final-1 |
+| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-1 |
+| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-1 |
+| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 1.00%, VSS 0.98% | part-final-5, top-final-1 |
+| DRC and LVS | no class of error beyond a stock block's | partition passes both; top: 307 shorts in LVS, DRC not run to its end | part-final-5, top-final-1 |
 
-The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top has no routed database yet: its run stops at global route on 100 overflows in the middle channel (`runs/top-route-1.rst`), so its layout and timing checks cannot run; its lock, design, bench, coverage, mutants and goals checks pass.
+The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed and streamed but not clean: its detailed route was cut after two passes with 18,112 violations, nine in ten of them in the middle channel over partition 1 (`runs/top-final-1.rst`). Sign-off's run on it, without the drc check, passes 22 checks and leaves crossings, routing, lvs, slack, clocks, electrical and record open, each in `signoff/pending` with its figure (SIGNOFF PARTIAL, since drc was left out).
 
 ## Layout of the repository
 
@@ -56,6 +56,6 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 | `make top-final top-views` | the top to GDS, with its hand-off views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
 
-`make signoff` reaches GDS for the partition only: the top's global route stops on overflow (run top-route-1), and the top's sign-off and the project checks that need its final database then fail, as `signoff/pending` lists.
+`make signoff` runs the top's detailed route to the router's own end, which top-final-1 did not reach in an hour: its GDS came from two capped passes (`make top-final top-views TOP_ROUTE_END_ITER=1 TOP_FINISH_FROM=5_2_route_failed`), as its record says.
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count so that runs repeat exactly.
