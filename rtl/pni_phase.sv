@@ -190,32 +190,38 @@ module pni_phase #(
   assign apply_lanes = apply_pipe[LANE_APPLY_DELAY-1];
 
   // interpolation and NCO per lane
-  logic signed [40:0] lane_ramp [LANES];
-  logic [31:0]        lane_nco [LANES];
-  logic [31:0]        base_2;
-  logic [31:0]        lane_theta [LANES];
-  logic [31:0]        lane_nco_3 [LANES];
+  // The sum base + (ramp + delta_multiple)[40:9] + nco_phase + nco_multiple
+  // is split into a part shared by all lanes and a per-lane constant, joined
+  // by the carry out of the nine bits that the shift drops. Only the 32-bit
+  // constant, a carry and the 16-bit result then remain per lane, which keeps
+  // the lane stages small along the middle channel.
+  logic [31:0] shared_sum;
+  logic [31:0] lane_constant [LANES];
+  logic        lane_fraction_carry [LANES];
 
   always_ff @(posedge clk) begin
-    base_2 <= base;
+    shared_sum <= base + 32'(ramp[40:9]) + nco_phase;
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_ramp[lane] <= ramp + delta_multiple[lane];
-      lane_nco[lane] <= nco_phase + nco_multiple[lane];
+      lane_constant[lane] <= 32'(delta_multiple[lane][40:9]) + nco_multiple[lane];
+      lane_fraction_carry[lane] <= (10'(ramp[8:0]) + 10'(delta_multiple[lane][8:0])) >= 10'd512;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_theta[lane] <= base_2 + lane_ramp[lane][40:9];
-      lane_nco_3[lane] <= lane_nco[lane];
-    end
-  end
-
-  logic [31:0] lane_sum [LANES];
+  // upper half and the carry into it
+  logic [15:0] lane_upper [LANES];
+  logic        lane_lower_carry [LANES];
+  logic [16:0] lane_lower [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_sum[lane] = lane_theta[lane] + lane_nco_3[lane];
+      lane_lower[lane] = 17'(shared_sum[15:0]) + 17'(lane_constant[lane][15:0]) + 17'(lane_fraction_carry[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_upper[lane] <= shared_sum[31:16] + lane_constant[lane][31:16];
+      lane_lower_carry[lane] <= lane_lower[lane][16];
     end
   end
 
@@ -224,7 +230,7 @@ module pni_phase #(
       lane_phase <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_phase[lane*16 +: 16] <= lane_sum[lane][31:16];
+        lane_phase[lane*16 +: 16] <= lane_upper[lane] + 16'(lane_lower_carry[lane]);
       end
     end
   end

@@ -268,14 +268,17 @@ module pni_top
   );
 
   // stream input register beside the west pins
+  // The valid is kept once a partition, so that each lane's trunk register
+  // gets a clock gate of its own beside it; one gate for all eight stood at
+  // the top of the tree and left its enable too little of the cycle.
   logic [255:0] in_data;
-  logic         in_valid;
+  (* keep *) logic [PARTS-1:0] in_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_pipe[2]) begin
-      in_valid <= 1'b0;
+      in_valid <= '0;
     end else begin
-      in_valid <= s_axis_iq_tvalid;
+      in_valid <= {PARTS{s_axis_iq_tvalid}};
     end
   end
 
@@ -323,7 +326,7 @@ module pni_top
         cfg_apply_q <= 1'b0;
         bist_start_q <= 1'b0;
       end else begin
-        trunk_in_valid <= in_valid;
+        trunk_in_valid <= in_valid[part];
         trunk_out_valid <= lane_out_valid;
         cfg_valid_q <= cfg_valid[part];
         cfg_run_q <= run_active;
@@ -333,7 +336,7 @@ module pni_top
     end
 
     always_ff @(posedge clk) begin
-      if (in_valid) begin
+      if (in_valid[part]) begin
         trunk_in_data <= in_data[32*part +: 32];
       end
     end
