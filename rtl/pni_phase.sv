@@ -193,35 +193,38 @@ module pni_phase #(
   // The sum base + (ramp + delta_multiple)[40:9] + nco_phase + nco_multiple
   // is split into a part shared by all lanes and a per-lane constant, joined
   // by the carry out of the nine bits that the shift drops. Only the 32-bit
-  // constant, a carry and the 16-bit result then remain per lane, which keeps
-  // the lane stages small along the middle channel.
-  logic [31:0] shared_sum;
+  // constant, two carries and the 16-bit result then remain per lane, which
+  // keeps the lane stages small along the middle channel. The shared sum of
+  // three words is formed in halves, so that no adder is wider than 18 bits.
+  logic [17:0] shared_lower;
+  logic [15:0] shared_upper;
   logic [31:0] lane_constant [LANES];
   logic        lane_fraction_carry [LANES];
 
   always_ff @(posedge clk) begin
-    shared_sum <= base + 32'(ramp[40:9]) + nco_phase;
+    shared_lower <= 18'(base[15:0]) + 18'(ramp[24:9]) + 18'(nco_phase[15:0]);
+    shared_upper <= base[31:16] + ramp[40:25] + nco_phase[31:16];
     for (int lane = 0; lane < LANES; lane++) begin
       lane_constant[lane] <= 32'(delta_multiple[lane][40:9]) + nco_multiple[lane];
       lane_fraction_carry[lane] <= (10'(ramp[8:0]) + 10'(delta_multiple[lane][8:0])) >= 10'd512;
     end
   end
 
-  // upper half and the carry into it
+  // upper half and the carries into it
   logic [15:0] lane_upper [LANES];
-  logic        lane_lower_carry [LANES];
+  logic [1:0]  lane_carry [LANES];
   logic [16:0] lane_lower [LANES];
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_lower[lane] = 17'(shared_sum[15:0]) + 17'(lane_constant[lane][15:0]) + 17'(lane_fraction_carry[lane]);
+      lane_lower[lane] = 17'(shared_lower[15:0]) + 17'(lane_constant[lane][15:0]) + 17'(lane_fraction_carry[lane]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_upper[lane] <= shared_sum[31:16] + lane_constant[lane][31:16];
-      lane_lower_carry[lane] <= lane_lower[lane][16];
+      lane_upper[lane] <= shared_upper + lane_constant[lane][31:16];
+      lane_carry[lane] <= shared_lower[17:16] + 2'(lane_lower[lane][16]);
     end
   end
 
@@ -230,7 +233,7 @@ module pni_phase #(
       lane_phase <= '0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_phase[lane*16 +: 16] <= lane_upper[lane] + 16'(lane_lower_carry[lane]);
+        lane_phase[lane*16 +: 16] <= lane_upper[lane] + 16'(lane_carry[lane]);
       end
     end
   end
