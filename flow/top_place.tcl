@@ -7,6 +7,12 @@ set core [$block getCoreArea]
 set halo $::env(TOP_PART_HALO_UM)
 set band $::env(TOP_BAND_UM)
 
+# port buffers
+# every data port meets one buffer, so that the integrator's drive and load
+# see a single pin; clocks, unconnected scan ports and the ports that the
+# mode holds by case analysis are left out by the tool
+buffer_ports -inputs -outputs
+
 # partitions and their outlines
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $part && [regexp {g_part\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
@@ -257,7 +263,7 @@ dict for {index inst} $parts {
 # stream registers beside their pins, inputs in the west strip and outputs in
 # the east strip
 foreach {name expression x0 direction} [list \
-    west {^in_(data\[|valid_)} [expr {[um [$core xMin]] + 0.54}] 1 \
+    west {^in_(data|valid)\[} [expr {[um [$core xMin]] + 0.54}] 1 \
     east {^m_axis_iq_} [expr {[um [$core xMax]] - 0.54}] -1] {
   set found {}
   foreach flop [flops $expression] {

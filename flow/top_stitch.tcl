@@ -169,27 +169,37 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend chain_flops [lrange $order $first $last]
 }
 
-# sign-off's crossing check fails a chain that ends on a synchronizer's first
-# stage, so the last other flop of the run moves to its end
+# sign-off's crossing check fails a chain that leaves a domain, or ends, on a
+# synchronizer's first stage, since that stage would then feed a cell in
+# another domain; the last other flop of the domain's run moves behind it
 proc first_stage {name} {
   return [regexp {(^|\.)stage1(\\?\[\d+\\?\])?_reg$} $name]
 }
 set moved 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set names [lindex $chain_flops $chain]
-  if {![first_stage [lindex $names end]]} {
-    continue
+  for {set last 0} {$last < [llength $names]} {incr last} {
+    set domain [dict get $domain_of [lindex $names $last]]
+    set next [lindex $names [expr {$last + 1}]]
+    if {$next ne "" && [dict get $domain_of $next] eq $domain} {
+      continue
+    }
+    if {![first_stage [lindex $names $last]]} {
+      continue
+    }
+    set index $last
+    while {$index >= 0 && [dict get $domain_of [lindex $names $index]] eq $domain &&
+           [first_stage [lindex $names $index]]} {
+      incr index -1
+    }
+    if {$index < 0 || [dict get $domain_of [lindex $names $index]] ne $domain} {
+      error "chain $chain leaves the $domain domain on a run of synchronizer first stages"
+    }
+    set flop [lindex $names $index]
+    set names [linsert [lreplace $names $index $index] $last $flop]
+    incr moved
   }
-  set index [expr {[llength $names] - 1}]
-  while {$index >= 0 && [first_stage [lindex $names $index]]} {
-    incr index -1
-  }
-  if {$index < 0} {
-    error "chain $chain holds only synchronizer first stages"
-  }
-  set names [concat [lreplace $names $index $index] [list [lindex $names $index]]]
   lset chain_flops $chain $names
-  incr moved
 }
 
 set lengths {}
@@ -254,7 +264,8 @@ proc port_input {name} {
   return [$buffer findITerm A]
 }
 
-# the scan_in ports of the top's chains reach nothing yet, and get a buffer
+# the scan_in ports of the top's chains reach nothing yet, or only the
+# buffer that placement gave every port, and get a buffer unless they have one
 proc port_output {name} {
   global block db tag
   set bterm [$block findBTerm $name]
@@ -263,7 +274,20 @@ proc port_output {name} {
     set net [odb::dbNet_create $block $name]
     $bterm connect $net
   }
-  if {[llength [$net getITerms]] > 0} {
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    set buffered [[$buffer findITerm Y] getNet]
+    if {[string match BUF* [[$buffer getMaster] getName]] && [[lindex $loads 0] isInputSignal] &&
+        ($buffered eq "NULL" || [llength [$buffered getITerms]] == 1)} {
+      if {$buffered eq "NULL"} {
+        set buffered [odb::dbNet_create $block [string map {[ _ ] ""} $name]_buffered]
+        [$buffer findITerm Y] connect $buffered
+      }
+      return $buffered
+    }
+  }
+  if {[llength $loads] > 0} {
     error "$name already has loads"
   }
   set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$tag] [string map {[ _ ] ""} $name]_buffer]
