@@ -285,17 +285,21 @@ $(TOP_DIR)/4_3_capture.odb: $(TOP_DIR)/stamps/4_3_capture.stamp
 	@grep -E "^hold" $(TOP_DIR)/reports/4_3_capture_summary.txt
 
 # routing
-# no track reserve on M2 to M7: the middle channel carries the phase and
-# configuration broadcast along the partition rows, and ten rounds of global
-# routing left it over capacity by about 18,000 at the platform's 25%, 8,300
-# at 15% and 18 with none
-TOP_ROUTE_ADJUSTMENT := 0
+# track reserve by layer: with none (run top-final-1) global routing promised
+# the channel every track, and detailed routing left 16,562 violations there,
+# mostly on M2 to M4 where the cells' pins are reached. With the smaller
+# phase logic, 40% on M2, 20% on M3 and 10% above left 69 overflows where
+# the middle channel meets the central column channel, and 30%, 15% and 5%
+# left 4 there. At 25%, 10% and 5% the route was clean, but the repair's
+# incremental reroute stopped on GRT-0229 (an edge's usage read as 65535);
+# 20% on M2, 10% on M3 and none above routed and repaired cleanly
+TOP_ROUTE_ADJUSTMENT := M2 0.2 M3 0.1 M4-M7 0
 # a round of rip-up and reroute takes about 30 s at the top, so the
 # router's 50 rounds are cut to 15
 TOP_ROUTE_ITERATIONS := 15
 TOP_ROUTE_SDC := $(TOP_PLACE_SDC)
 TOP_ROUTE_CLOCK_LAYERS := M4-M7
-TOP_ROUTE_SETTINGS = TOP_ROUTE_ADJUSTMENT=$(TOP_ROUTE_ADJUSTMENT) TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
+TOP_ROUTE_SETTINGS = TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) TOP_ROUTE_SDC=$(TOP_ROUTE_SDC) \
   TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS)
 

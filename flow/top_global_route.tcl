@@ -12,7 +12,9 @@ set period [get_property [get_clocks clk] period]
 # clocks stay on the upper layers that the tree was built for, since on M2
 # and M3 a leaf of the tree came 200 ps later than its M5 estimate
 set_routing_layers -signal M2-M7 -clock $::env(TOP_ROUTE_CLOCK_LAYERS)
-set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTE_ADJUSTMENT)
+foreach {layers adjustment} $::env(TOP_ROUTE_ADJUSTMENT) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # the tree's root nets come with double spacing, which the router drops on
 # its own where the channels overflow; they route with the default rule
