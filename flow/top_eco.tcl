@@ -104,8 +104,9 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 # setup only in the functional mode, since the test modes run at 10 ns
 set setup_miss [expr {$mode eq "func" && [worst_slack -max] < 0}]
 set hold_miss [expr {[worst_slack -min] < 0}]
+set slew_miss [expr {$mode eq "func" && [sta::max_slew_violation_count] > 0}]
 set cells_before [llength [$block getInsts]]
-if {$setup_miss || $hold_miss} {
+if {$setup_miss || $hold_miss || $slew_miss} {
   # every placed cell keeps its place, and only new and resized cells are
   # legalized
   set masters {}
@@ -120,6 +121,9 @@ if {$setup_miss || $hold_miss} {
   # master, whose old wires the routing session does not find, so only
   # resizing and new buffers are allowed
   global_route -start_incremental
+  if {$slew_miss} {
+    repair_design
+  }
   if {$setup_miss} {
     repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   }
