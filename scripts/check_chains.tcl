@@ -190,11 +190,21 @@ proc trace {start} {
         set from [$inst getName]/Q
       }
       mux {
+        # hold repair may put buffers between the multiplexer and its flop
         set flop NULL
-        foreach iterm [[output_net $inst Y] getITerms] {
-          if {[[$iterm getMTerm] getName] eq "D" && [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
-            set flop [$iterm getInst]
+        set mux_net [output_net $inst Y]
+        for {set depth 0} {$depth < 8 && $flop eq "NULL" && $mux_net ne "NULL"} {incr depth} {
+          set next NULL
+          foreach iterm [$mux_net getITerms] {
+            set load [$iterm getInst]
+            set load_master [[$load getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "D" && [string match DFF* $load_master]} {
+              set flop $load
+            } elseif {[$iterm isInputSignal] && [is_repeater $load_master] && ![is_inverter $load_master]} {
+              set next [output_net $load Y]
+            }
           }
+          set mux_net $next
         }
         if {$flop eq "NULL"} {
           return [list $elements "scan mux [$inst getName] drives no flop" $crossings]
