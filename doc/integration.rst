@@ -92,14 +92,14 @@ take the same 100 MHz scan clock. The chains invert.
      - length (flops)
      - run
    * - 0 to 3, the top's own
-     - 1,189 to 1,190
-     - top-final-1
+     - 1,016 to 1,017
+     - top-final-2
    * - 4 + 4p + c, chain c of partition p
      - 687 to 688 in the partition, plus one exit flop in the top
-     - part-final-5, top-final-1
+     - part-final-5, top-final-2
 
 The lengths are traced on the final databases. The top's layout is not
-clean yet (run top-final-1), so its chains can still change with its next
+clean yet (run top-final-2), so its chains can still change with its next
 run.
 
 MBIST: load MBIST_START into the TAP instruction register with the core

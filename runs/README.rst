@@ -144,6 +144,16 @@ reached.
      - 0
      - 18,112
      - 29,793 own cells, 72.1%
+   * - top-final-2
+     - pni_top
+     - 2e48cb1, on part-final-5's views
+     - GDS, six routing passes
+     - −75.1 (SS, extracted)
+     - −1,830.1
+     - −22.9 (FF)
+     - 0
+     - 1,775
+     - 23,469 own cells, 71.4%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -184,6 +194,14 @@ which left 18,112 violations, nine in ten of them in the middle channel
 over partition 1, and was finished, streamed and signed off from that
 database; its record is ``top-final-1.rst``.
 
+top-final-2 takes the per-lane buses out of the phase logic (RTL 86ee454
+and 2349d0a), gives the global route a track reserve again (20% on M2, 10%
+on M3), buffers every port and keeps the stitch off synchronizer first
+stages. Its global route was taken from a trial at four threads. Detailed
+routing was capped at six passes (71 minutes at 14 threads) and left 1,775
+violations, 1,722 of them where the middle channel meets the central
+column channel; its record is ``top-final-2.rst``.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
@@ -198,6 +216,9 @@ Records:
   straps.
 * ``top-final-1.rst``: the middle channel cleared at global route, and
   the top's first detailed route, GDS and sign-off.
+* ``top-final-2.rst``: the phase logic's lane stages cut down, the track
+  reserve chosen by trials, and the violations narrowed to the crossing of
+  the middle and central column channels.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is
