@@ -310,6 +310,8 @@ def trace_chain(design, chain, blocks):
 
 def scan_mux_input(design, chain, flop, net):
     """The scan side of the AO22 multiplexer in front of a flop without SI."""
+    # hold repair may put buffers between the multiplexer and the flop
+    net = design.through_buffers(net)
     if net not in design.driver:
         raise ChainError(f"chain {chain}: {flop}.D has no driver")
     name, _ = design.driver[net]
