@@ -107,6 +107,6 @@ out of reset, wait at least 700 core cycles, then load MBIST_STATUS and
 shift out 32 bits: done and fail for each of the 16 macros. March C-
 leaves every table word zero, so the tables must be loaded again. In a
 simulation of the final top netlist with the partitions' final netlists
-(run top-final-1, ``make check-mbist-gates``), every macro reported done
+(run top-final-2, ``make check-mbist-gates``), every macro reported done
 without failure (status 0x55555555), and a pattern flushed through all 36
 chains (``make check-scan-shift``).

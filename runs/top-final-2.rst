@@ -254,3 +254,34 @@ die in the functional mode. The worst hold paths run from the input
 registers in the west strip to the trunk registers beside partition 0.
 Both are for the repair stages on the extracted layout, once the route is
 clean.
+
+The project's checks on the final databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - floorplan, SLVT share
+     - pass: 2.4% SLVT of 309,957 cells
+   * - chains
+     - pass after the check learned to follow a hold buffer between a TAP
+       flop's scan multiplexer and its flop (``hold8736`` behind
+       ``u_tap.state[4]_reg_scan_mux``): top chains of 1,016 to 1,017
+       flops (0.10%); its planted faults still fail it
+   * - scan shift, MBIST through the TAP
+     - pass, after the same fix in the shift simulation's tracer: all 36
+       chains flush; 16 of 16 macros done, none failed (status
+       0x55555555); the planted chain faults are still reported
+   * - MBIST power, drop at load
+     - pass: MBIST logic 8.210 mW (top) and 7.166 mW (partition); at 1.25
+       times the functional load (260.8 mW) the drops add to 1.66% on VDD
+       and 1.62% on VSS against 3%
+   * - clock trees
+     - fail: 87 of 428 tck tree pins over 320 ps of slew at SS, worst
+       532.0 ps, behind the overloaded tck root
+   * - flat timing
+     - fail: setup −49.9 ps at SS in func and mbist, hold −22.9 ps at FF,
+       misses in shift and capture, and in shift 1,762 register clock pins
+       without a clock edge; 36 of 48 items pass
