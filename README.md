@@ -23,8 +23,8 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | SLVT share of cells | at most 35% | 2.4% of 309,957 cells (922 SLVT in each partition) | part-final-5, top-final-2 |
 | cells in all | about 230,000 (estimate) | 309,957 in the final netlists (8 x 35,811 and the top's own) | part-final-5, top-final-2 |
 | scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,016 to 1,017 (0.10%), traced on the final databases | part-final-5, top-final-2 |
-| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-1 |
-| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-1 |
+| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-2 |
+| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-2 |
 | static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 1.00%, VSS 0.98% | part-final-5, top-final-2 |
 | DRC and LVS | no class of error beyond a stock block's | partition passes both; top: 104 shorts in LVS, DRC not run | part-final-5, top-final-2 |
 
