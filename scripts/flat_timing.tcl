@@ -131,6 +131,16 @@ foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 
+# this timer passes no rising edge through an ICG whose SE is held at 1,
+# which leaves every flop behind a gate untimed in shift mode; the gates' SE
+# is held at 0 there instead, which times the same clock arcs
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $gates]} {
+    set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
+  }
+}
+
 # the top's constraints leave the macros to the partition views, which carry
 # their 10% derate, so the flat netlist sets it on their typical view here
 foreach macro $::env(TIMING_MACROS) {
