@@ -309,9 +309,9 @@ placed partition.
      - Every chain traced from ``scan_in`` to ``scan_out``, lengths within
        2% at each level, a ``DLLx1`` lockup latch at every change of clock
        domain and partition boundary, and the rising-edge exit flop after
-       each partition chain.
+       each partition chain, within 20 um of the partition's pin.
      - a skipped lockup latch, a flop of a foreign clock, a missing latch
-       at the top
+       at the top, exit flops in the south strip
    * - ``check-scan-shift``
      - A 128-bit pattern flushes through every chain of both final netlists
        at 100 MHz, with the length and inversion traced from the netlist.

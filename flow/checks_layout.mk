@@ -50,7 +50,10 @@ check-floorplan-final-fault:
 	  $(call floorplan_check,$(CHECKS_DIR)/floorplan_keepout_fault.odb,top))
 
 # scan chains; the top follows its chains through the partition's database
-chains_check = CHAIN_ODB=$(1) CHAIN_LEVEL=$(2) CHAIN_PART_ODB=$(3) $(CHECKS_OPENROAD) scripts/check_chains.tcl
+# a partition chain's exit flop stands within this reach of the exit pin
+CHAIN_EXIT_REACH_UM := 20
+chains_check = CHAIN_ODB=$(1) CHAIN_LEVEL=$(2) CHAIN_PART_ODB=$(3) CHAIN_EXIT_REACH_UM=$(CHAIN_EXIT_REACH_UM) \
+  $(CHECKS_OPENROAD) scripts/check_chains.tcl
 
 check-chains:
 	@mkdir -p $(CHECKS_DIR)
@@ -73,6 +76,8 @@ check-chains-fault:
 	  $(CHECKS_OPENROAD) tests/cases/chains_top_stitch.tcl >$(CHECKS_DIR)/chains_top_stitched_write.log 2>&1
 	FAULT_DROP_LOCKUP=1 FAULT_ODB_IN=$(CHECKS_TOP_PLACED_ODB) FAULT_ODB_OUT=$(CHECKS_DIR)/chains_top_fault.odb \
 	  $(CHECKS_OPENROAD) tests/cases/chains_top_stitch.tcl >$(CHECKS_DIR)/chains_top_fault_write.log 2>&1
+	FAULT_FAR_EXIT=1 FAULT_ODB_IN=$(CHECKS_TOP_PLACED_ODB) FAULT_ODB_OUT=$(CHECKS_DIR)/chains_exit_fault.odb \
+	  $(CHECKS_OPENROAD) tests/cases/chains_top_stitch.tcl >$(CHECKS_DIR)/chains_exit_fault_write.log 2>&1
 	@$(call expect_failure,chains_fault,FAIL chain_2: .*no DLLx1 lockup between the last flop,\
 	  $(call chains_check,$(CHECKS_DIR)/chains_fault.odb,part,))
 	@$(call expect_failure,chains_domain_fault,FAIL chain_.*no DLLx1 lockup from .* fault_clock,\
@@ -84,6 +89,8 @@ check-chains-fault:
 	@echo "PASS chains_top_stitched: the check passed on the stitched top"
 	@$(call expect_failure,chains_top_fault,FAIL chain_0: .*no DLLx1 lockup from .* to ,\
 	  $(call chains_check,$(CHECKS_DIR)/chains_top_fault.odb,top,$(CHECKS_PART_ODB)))
+	@$(call expect_failure,chains_exit_fault,FAIL chain_4: .*not a rising-edge scan flop within,\
+	  $(call chains_check,$(CHECKS_DIR)/chains_exit_fault.odb,top,$(CHECKS_PART_ODB)))
 
 # static drop at the load of the specification
 ir_check = python3 scripts/ir_load.py --part-report $(1) --top-report $(2) --mbist-power $(3) \

@@ -52,7 +52,15 @@ TOP_M8_PITCH_UM := 12.5
 TOP_M9_PITCH_UM := 12.5
 
 # placement
-TOP_PLACE_DENSITY := 0.60
+# at 0.60 the phase logic packed the middle channel to half its area
+# between x = 120 and 320 um; at 0.45, with the channel shares below, the
+# placement's setup repair ended at +1.0 ps against -6.8
+TOP_PLACE_DENSITY := 0.45
+# shares of cells in percent while the rest is placed: the column channels,
+# and the middle channel within the reach of the central column channel
+TOP_COLUMN_SHARE_PCT := 10
+TOP_CROSSING_SHARE_PCT := 20
+TOP_CROSSING_REACH_UM := 13
 TOP_BAND_UM := 2.16
 TOP_TIE_GROUP := 16
 TOP_PLACE_SDC := flow/sdc/$(TOP)_func.sdc
@@ -172,6 +180,8 @@ $(TOP_DIR)/2_4_pdn.odb: $(TOP_DIR)/stamps/2_4_pdn.stamp
 
 # placement
 TOP_PLACE_SETTINGS = TOP_PLACE_DENSITY=$(TOP_PLACE_DENSITY) TOP_BAND_UM=$(TOP_BAND_UM) \
+  TOP_COLUMN_SHARE_PCT=$(TOP_COLUMN_SHARE_PCT) TOP_CROSSING_SHARE_PCT=$(TOP_CROSSING_SHARE_PCT) \
+  TOP_CROSSING_REACH_UM=$(TOP_CROSSING_REACH_UM) \
   TOP_PART_HALO_UM=$(TOP_PART_HALO_UM) TOP_KEEPOUT_UM=$(TOP_KEEPOUT_UM) TOP_PLACE_SDC=$(TOP_PLACE_SDC)
 
 $(TOP_DIR)/stamps/3_1_scan.stamp: $(TOP_DIR)/2_4_pdn.odb
@@ -227,10 +237,12 @@ top-stitch: $(TOP_DIR)/4_1_stitch.odb
 
 $(TOP_DIR)/stamps/4_1_stitch.stamp: $(TOP_DIR)/3_place.odb
 $(TOP_DIR)/stamps/4_1_stitch.stamp: STAGE_INPUTS = flow/top_stitch.tcl $(TOP_LOAD) $(TOP_SDC) $(TOP_DIR)/3_place.odb
-$(TOP_DIR)/stamps/4_1_stitch.stamp: STAGE_SETTINGS = TOP_STITCH_CHAINS=$(TOP_STITCH_CHAINS) TOP_STITCH_SDC=$(TOP_STITCH_SDC)
+TOP_STITCH_SETTINGS = TOP_STITCH_CHAINS=$(TOP_STITCH_CHAINS) TOP_STITCH_SDC=$(TOP_STITCH_SDC) \
+  TOP_PART_HALO_UM=$(TOP_PART_HALO_UM)
+$(TOP_DIR)/stamps/4_1_stitch.stamp: STAGE_SETTINGS = $(TOP_STITCH_SETTINGS)
 
 $(TOP_DIR)/4_1_stitch.odb: $(TOP_DIR)/stamps/4_1_stitch.stamp
-	$(call top_openroad,flow/top_stitch.tcl,4_1_stitch,TOP_STITCH_CHAINS=$(TOP_STITCH_CHAINS) TOP_STITCH_SDC=$(TOP_STITCH_SDC))
+	$(call top_openroad,flow/top_stitch.tcl,4_1_stitch,$(TOP_STITCH_SETTINGS))
 	@grep -E "^(chain_[0-3] |lockup|length)" $(TOP_DIR)/reports/4_1_stitch.txt
 
 # clock trees
@@ -246,11 +258,18 @@ TOP_CTS_BALANCE_PS := 12
 # sign-off bounds clock slew at 60 ps at the typical corner, which the slow
 # corner's figure bounds from above
 TOP_CTS_SLEW_PS := 60
+# slow registers of a leaf within this reach share a buffer, up to a group;
+# a feed net takes at most so many of these buffers
+TOP_CTS_SLEW_REACH_UM := 20
+TOP_CTS_SLEW_GROUP := 12
+TOP_CTS_SLEW_FEEDS := 16
 TOP_HOLD_MARGIN_PS := 5
 TOP_CTS_SDC := $(TOP_PLACE_SDC)
 TOP_CTS_SETTINGS = TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) \
-  TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_CTS_SDC=$(TOP_CTS_SDC)
+  TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \
+  TOP_CTS_SLEW_REACH_UM=$(TOP_CTS_SLEW_REACH_UM) TOP_CTS_SLEW_GROUP=$(TOP_CTS_SLEW_GROUP) \
+  TOP_CTS_SLEW_FEEDS=$(TOP_CTS_SLEW_FEEDS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_CTS_SDC=$(TOP_CTS_SDC)
 
 top-cts: $(TOP_DIR)/4_3_capture.odb
 
@@ -353,6 +372,9 @@ $(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl $(TOP_CORNER_INPUT
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS)
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp
+	$(if $(filter 5_7_eco_route,$(1)),,$$(call top_openroad,flow/top_eco.tcl,$(1)_extract,\
+	  MODE=$(lastword $(subst _, ,$(1))) TOP_ECO_STEP=extract TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
+	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS)))
 	$$(call top_openroad,flow/top_eco.tcl,$(1),MODE=$(lastword $(subst _, ,$(1))) \
 	  TOP_ECO_STEP=$(if $(filter 5_7_eco_route,$(1)),route,repair) TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
 	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS))

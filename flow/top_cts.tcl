@@ -83,10 +83,9 @@ puts "unbalanced: [rounded $before_balance]"
 
 # clock slew
 # a register guided to its pin can sit far from the rest of its leaf
-# cluster (up to 300 ps of slew at the slow corner); each such register gets
-# a buffer of its own beside it, fed from the leaf's input so that it keeps
-# the leaf's arrival (fed from the leaf's output, the input registers came
-# 120 ps late)
+# cluster (up to 300 ps of slew at the slow corner); such registers get a
+# buffer beside them, fed from the leaf's input so that they keep the leaf's
+# arrival (fed from the leaf's output, the input registers came 120 ps late)
 set slow_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   if {[[[$pin instance] cell] name] eq $part} {
@@ -97,27 +96,100 @@ foreach pin [sta::all_registers -clock_pins] {
     lappend slow_pins [sta::sta_to_db_pin $pin]
   }
 }
-set slew_master [$db findMaster [lindex $::env(TOP_CTS_BUFFERS) 0]]
-set slew_buffers 0
+
+# registers of one leaf that lie close together share a buffer, and a feed
+# net takes a few such buffers at most; in top-final-2 every slow TAP
+# register hung its own buffer on the tck root, which then drove 94 loads
+set feeds {}
+# the tree's own repair puts wire buffers (wireN) on long leaf nets, which
+# are passed on the way to the leaf, so that in_data[254] and in_data[255]
+# no longer hang on the far end of their leaf's wire (94.5 ps after the
+# mean in top-final-2)
 foreach iterm $slow_pins {
   set net [$iterm getNet]
-  set leaf [[$net getFirstOutput] getInst]
-  if {[string match BUF* [[$leaf getMaster] getName]]} {
-    set net [[$leaf findITerm A] getNet]
+  set driver [$net getFirstOutput]
+  while {$driver ne "NULL" && [string match wire* [[$driver getInst] getName]] &&
+         [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
   }
-  set buffer [odb::dbInst_create $block $slew_master clkbuf_slew_$slew_buffers]
-  set output [odb::dbNet_create $block clknet_slew_$slew_buffers]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $iterm disconnect
-  $iterm connect $output
-  lassign [[$iterm getInst] getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr slew_buffers
+  set feed $net
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  dict lappend feeds $feed $iterm
 }
-puts "clock slew: $slew_buffers registers given a buffer of their own"
+
+set slew_master [$db findMaster [lindex $::env(TOP_CTS_BUFFERS) 0]]
+set slew_reach [dbu $::env(TOP_CTS_SLEW_REACH_UM)]
+set slew_buffers 0
+set slew_pins 0
+dict for {feed iterms} $feeds {
+  set free [lsort -integer -index 1 [lmap iterm $iterms {list $iterm {*}[[$iterm getInst] getLocation]}]]
+  set clusters {}
+  while {[llength $free]} {
+    lassign [lindex $free 0] - x0 y0
+    set cluster {}
+    set rest {}
+    foreach entry $free {
+      lassign $entry iterm x y
+      if {[llength $cluster] < $::env(TOP_CTS_SLEW_GROUP) && abs($x - $x0) + abs($y - $y0) <= $slew_reach} {
+        lappend cluster $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    lappend clusters $cluster
+    set free $rest
+  }
+
+  # too many clusters for one feed net: they take the leaf's own net
+  set limit $::env(TOP_CTS_SLEW_FEEDS)
+  foreach cluster $clusters {
+    set source $feed
+    if {[llength $clusters] > $limit} {
+      set source [[lindex $cluster 0 0] getNet]
+    }
+    set buffer [odb::dbInst_create $block $slew_master clkbuf_slew_$slew_buffers]
+    set output [odb::dbNet_create $block clknet_slew_$slew_buffers]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $output
+    set x_sum 0
+    set y_sum 0
+    foreach entry $cluster {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $output
+      incr x_sum $x
+      incr y_sum $y
+      incr slew_pins
+    }
+    set count [llength $cluster]
+    $buffer setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    $buffer setPlacementStatus PLACED
+    incr slew_buffers
+  }
+}
+
+# wire buffers left without a load go
+set unloaded 1
+while {$unloaded} {
+  set unloaded 0
+  foreach inst [$block getInsts] {
+    if {![string match wire* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 &&
+        [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set unloaded 1
+    }
+  }
+}
+puts "clock slew: $slew_pins registers on $slew_buffers buffers of their own"
 
 # register trees
 # aclk and tck share scan_clk with clk in the capture mode, where their

@@ -63,6 +63,15 @@ if {$step eq "route"} {
   exit
 }
 
+# extraction session: extraction drops the router's patches from the
+# database in memory, so it writes the parasitics and ends unsaved, and the
+# repair session reads them
+if {$step eq "extract"} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/${stage}.spef
+  exit
+}
+
 # repair session of one mode
 set mode $::env(MODE)
 read_mode_sdc flow/sdc/${top}_$mode.sdc
@@ -78,10 +87,8 @@ if {$mode eq "shift"} {
   set_case_analysis 0 $gates
 }
 
-# parasitics extracted as the finish stage does; nets that an earlier
-# repair session changed have no wires yet and count their pins alone
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/${stage}.spef
+# parasitics from the extraction session; nets that an earlier repair
+# session added have no wires yet and count their pins alone
 foreach corner {slow fast} {
   read_spef -corner $corner $out/${stage}.spef
 }

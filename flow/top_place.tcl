@@ -277,10 +277,38 @@ foreach {name expression x0 direction} [list \
   guide_column $name $found $x0 $direction 2
 }
 
+# channel blockages
+# the phase logic serves all eight partitions, so the placer gathers it where
+# the middle channel meets the central column channel; in top-final-2 it
+# spread up and down that column channel and left 1,722 router violations at
+# the crossing, so the column channels and the crossing take only a share of
+# cells while the rest is placed; the shares end with global placement, so
+# the tree and repair buffers can still go there
+lassign [dict get $outline 0] - row0_y1 col0_x2 row0_y2
+lassign [dict get $outline 1] col1_x1 - col1_x2
+lassign [dict get $outline 2] col2_x1 - col2_x2
+lassign [dict get $outline 3] col3_x1
+lassign [dict get $outline 4] - row1_y1 - row1_y2
+set channel_blockages {}
+proc share_blockage {x1 y1 x2 y2 percent} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]]
+  $blockage setMaxDensity $percent
+  lappend ::channel_blockages $blockage
+}
+foreach {x1 x2} [list $col0_x2 $col1_x1 $col1_x2 $col2_x1 $col2_x2 $col3_x1] {
+  share_blockage $x1 $row0_y1 $x2 $row0_y2 $::env(TOP_COLUMN_SHARE_PCT)
+  share_blockage $x1 $row1_y1 $x2 $row1_y2 $::env(TOP_COLUMN_SHARE_PCT)
+}
+set reach $::env(TOP_CROSSING_REACH_UM)
+share_blockage [expr {$col1_x2 - $reach}] $row0_y2 [expr {$col2_x1 + $reach}] $row1_y1 $::env(TOP_CROSSING_SHARE_PCT)
+
 # global placement
 # the guided flops stay put while the rest is placed around them, and are
 # released for repair and legalization
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst $guided {
   $inst setPlacementStatus PLACED
 }

@@ -339,9 +339,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
 # partition chains
 # chain c of partition p leaves through a lockup latch inside the partition,
-# which changes on the falling edge; one rising-edge scan flop in the south
-# strip, below its port, restores the full half period for the tester, and
-# it takes the same bit in shift and capture
+# which changes on the falling edge; one rising-edge scan flop restores the
+# full half period for the tester, and it takes the same bit in shift and
+# capture. The flop stands beside the partition's pin in the middle channel,
+# since the half cycle from the latch reached it in the south strip only
+# with 75 ps to spare at SS in top-final-2 (across the die from the north row)
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_$tag]
 set clock_net [[$block findBTerm clk] getNet]
 set exits {}
@@ -354,7 +356,6 @@ foreach inst [$block getInsts] {
 if {[dict size $parts] != 8} {
   error "[dict size $parts] partitions found"
 }
-set south_edge [[[dict get $parts 0] getBBox] yMin]
 foreach index [lsort -integer [dict keys $parts]] {
   set partition [dict get $parts $index]
   for {set chain 0} {$chain < 4} {incr chain} {
@@ -374,8 +375,15 @@ foreach index [lsort -integer [dict keys $parts]] {
     [$flop findITerm SE] connect $scan_en
     [$flop findITerm CLK] connect $clock_net
     [port_input "scan_out\[$number\]"] connect [output_net $flop]
-    set pin [[$block findBTerm "scan_out\[$number\]"] getBBox]
-    place_near $flop [$pin xMin] [expr {([$core yMin] + $south_edge) / 2}]
+    set pin [$iterm getBBox]
+    set outline [$partition getBBox]
+    set halo [dbu $::env(TOP_PART_HALO_UM)]
+    if {[$pin yMin] > ([$outline yMin] + [$outline yMax]) / 2} {
+      set y [expr {[$outline yMax] + $halo}]
+    } else {
+      set y [expr {[$outline yMin] - $halo - [$flop_master getHeight]}]
+    }
+    place_near $flop [$pin xMin] $y
     lappend exits [list $number [$partition getName] $chain [$flop getName]]
   }
 }

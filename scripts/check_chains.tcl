@@ -147,7 +147,7 @@ proc element {kind inst domain} {
   set box [$inst getBBox]
   return [dict create kind $kind name [$inst getName] master [[$inst getMaster] getName] \
     where [[$inst getBlock] getName] domain [lindex $domain 0] inverted [expr {[lindex $domain 1] % 2}] \
-    y [$box yMax]]
+    x [$box xMin] y [$box yMin]]
 }
 
 # one chain, from a net to the first scan_out port; chains inside a
@@ -272,16 +272,14 @@ set chains [trace_block $block]
 set count [dict size $chains]
 result [expr {$count == $expected_chains}] chain_count "$count chains (scan_in ports), $expected_chains expected"
 
-# south strip of the top: below the south row of partitions
-set strip_top ""
+# partitions of the top by their names without escapes
+set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "pni_part"} {
-    set edge [[$inst getBBox] yMin]
-    if {$strip_top eq "" || $edge < $strip_top} {
-      set strip_top $edge
-    }
+    dict set partitions [string map {\\ {}} [$inst getName]] $inst
   }
 }
+set exit_reach [expr {$::env(CHAIN_EXIT_REACH_UM) * [$block getDbUnitsPerMicron]}]
 
 set lengths {}
 set broken {}
@@ -337,7 +335,8 @@ dict for {chain traced} $chains {
   }
 
   # at the top, chain 4 + 4p + c runs through chain c of partition p and
-  # ends on a rising-edge scan flop of the south strip; the specification's
+  # ends on a rising-edge scan flop of the top beside the partition's
+  # scan_out pin, so that the half cycle from the exit latch stays short; the specification's
   # 4p + c would collide with the top's own chains 0 to 3, and the top's RTL
   # connects scan_in[4 + 4p + c], which is held here
   if {$level eq "top" && $chain >= 4} {
@@ -348,10 +347,20 @@ dict for {chain traced} $chains {
       lappend faults "enters [expr {[llength $crossings] ? [join $crossings {, }] : {no partition}}], not $entry"
     }
     if {$last ne "" && $end eq "scan_out\[$chain\]"} {
+      set distance ""
+      set part_name "g_part\[$partition\].u_part"
+      if {[dict exists $partitions $part_name]} {
+        set pin [[dict get $partitions $part_name] findITerm "scan_out\[$part_chain\]"]
+        if {$pin ne "NULL"} {
+          set box [$pin getBBox]
+          set distance [expr {abs([dict get $last x] - [$box xMin]) + abs([dict get $last y] - [$box yMin])}]
+        }
+      }
       set ok [expr {[dict get $last where] eq [$block getName] && [is_scan_flop [dict get $last master]] \
-        && ![dict get $last inverted] && [llength $latches] == 0 && $strip_top ne "" && [dict get $last y] <= $strip_top}]
+        && ![dict get $last inverted] && [llength $latches] == 0 && $distance ne "" && $distance <= $exit_reach}]
       if {!$ok} {
-        lappend faults "ends on [dict get $last name] ([dict get $last master], [dict get $last where]), not a rising-edge scan flop of the south strip"
+        set far [expr {$distance eq "" ? "no pin" : [format "%.1f um" [expr {double($distance) / [$block getDbUnitsPerMicron]}]]}]
+        lappend faults "ends on [dict get $last name] ([dict get $last master], [dict get $last where], $far from $part_name/scan_out\[$part_chain\]), not a rising-edge scan flop within $::env(CHAIN_EXIT_REACH_UM) um of it"
       }
     }
   }

@@ -1,10 +1,12 @@
 # writes a copy of an unstitched top database with every chain stitched in
-# name order, a DLLx1 lockup at each change of clock and a south-strip flop
-# after each partition; FAULT_DROP_LOCKUP=1 leaves out the first lockup
+# name order, a DLLx1 lockup at each change of clock and a flop beside each
+# partition chain's exit pin; FAULT_DROP_LOCKUP=1 leaves out the first
+# lockup, and FAULT_FAR_EXIT=1 puts the exit flops in the south strip
 read_db $::env(FAULT_ODB_IN)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set drop_lockup [expr {[info exists ::env(FAULT_DROP_LOCKUP)] && $::env(FAULT_DROP_LOCKUP)}]
+set far_exit [expr {[info exists ::env(FAULT_FAR_EXIT)] && $::env(FAULT_FAR_EXIT)}]
 
 proc clock_port {net} {
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -108,7 +110,7 @@ for {set chain 0} {$chain < 4} {incr chain} {
   drive_port "scan_out\[$chain\]" $previous
 }
 
-# partition chains leave through one flop each in the south strip
+# partition chains leave through one flop each, at the exit pin
 set clock_net [[$block findBTerm clk] getNet]
 for {set chain 4} {$chain < 36} {incr chain} {
   set part [$block findInst "g_part\\\[[expr {($chain - 4) / 4}]\\\].u_part"]
@@ -121,7 +123,12 @@ for {set chain 4} {$chain < 36} {incr chain} {
   set flop [odb::dbInst_create $block $flop_master scan_exit_$chain]
   [$flop findITerm SI] connect $net
   [$flop findITerm CLK] connect $clock_net
-  $flop setLocation [expr {4000 + 2000 * $chain}] 1080
+  if {$far_exit} {
+    $flop setLocation [expr {4000 + 2000 * $chain}] 1080
+  } else {
+    set box [$exit getBBox]
+    $flop setLocation [$box xMin] [$box yMin]
+  }
   $flop setPlacementStatus PLACED
   drive_port "scan_out\[$chain\]" [output_net $flop QN]
 }
