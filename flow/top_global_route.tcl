@@ -95,24 +95,33 @@ proc reroute {} {
 
 # repair on the routed estimate, only where the tree's stage left a miss
 set cells_before [llength [$block getInsts]]
-set hold_rounds 0
+set rounds 0
 if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(TOP_HOLD_MARGIN_PS) / 2.0} {
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -repair_tns 100
+  # no buffer removal: the port buffers stay for the integrator, and the
+  # incremental reroute stopped on the first move of this repair with an
+  # edge's usage wrapped below zero ([ERROR GRT-0228] usage=65534); without
+  # the removal, which the default sequence tries first, it ran through
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
   restore_lockups
   set overflow [reroute]
 
   # legalizing and rerouting 300 hold buffers took hold at the fast corner
-  # from +5.0 to -14.0 ps (run top-route-2), so hold is repaired again on
-  # the new routes while it misses
-  while {$hold_rounds < 2 && [worst_slack -min] < 0} {
+  # from +5.0 to -14.0 ps (run top-route-2), and the hold repair and the
+  # reroute took setup at the slow corner from -42.2 to -53.8 ps (run
+  # top-final-3), so both are repaired again on the new routes while either
+  # misses
+  while {$rounds < 2 && ([worst_slack -max] < 0 || [worst_slack -min] < 0)} {
     global_route -start_incremental
+    if {[worst_slack -max] < 0} {
+      repair_timing -setup -repair_tns 100 -skip_buffer_removal
+    }
     repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
     restore_lockups
     set overflow [reroute]
-    incr hold_rounds
+    incr rounds
   }
 }
 set repaired [expr {[llength [$block getInsts]] - $cells_before}]
@@ -136,7 +145,7 @@ foreach corner {slow fast} {
   puts $file [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -corner $corner -min]]
 }
 puts $file "cells_added $repaired"
-puts $file "hold_rounds_after_reroute $hold_rounds"
+puts $file "rounds_after_reroute $rounds"
 close $file
 
 # detailed routing starts only on a clean route with setup within 5% of
