@@ -53,8 +53,9 @@ TOP_M9_PITCH_UM := 12.5
 
 # placement
 # at 0.60 the phase logic packed the middle channel to half its area
-# between x = 120 and 320 um; at 0.45, with the channel shares below, the
-# placement's setup repair ended at +1.0 ps against -6.8
+# between x = 120 and 320 um and to 80% where it meets the central column
+# channel; at 0.45, with the channel shares below, the channel holds about
+# 40% and the crossing 6 to 24% (run top-final-3)
 TOP_PLACE_DENSITY := 0.45
 # shares of cells in percent while the rest is placed: the column channels,
 # and the middle channel within the reach of the central column channel
