@@ -22,7 +22,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(TO
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(TOP_M8_PITCH_UM) -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(TOP_M9_PITCH_UM) -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# the rails' stacks to M7 take the partitions' cut pitch, since at pdngen's
+# default their V6 cuts stand 34 nm apart (the deck wants 45)
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # pdngen's default M8 to M9 arrays break the stream-out check; this pitch does not
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
