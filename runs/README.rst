@@ -154,6 +154,16 @@ reached.
      - 0
      - 1,775
      - 23,469 own cells, 71.4%
+   * - top-final-3
+     - pni_top
+     - 903223c, 74725e8, on part-final-5's views
+     - GDS, four routing passes
+     - −123.2 (SS, extracted)
+     - −8,502.2
+     - −46.9 (FF)
+     - 0
+     - 898
+     - 25,875 own cells, 71.6%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -202,6 +212,15 @@ routing was capped at six passes (71 minutes at 14 threads) and left 1,775
 violations, 1,722 of them where the middle channel meets the central
 column channel; its record is ``top-final-2.rst``.
 
+top-final-3 thins the channel crossing with partial placement blockages
+and a lower target density, shares the tree stage's slew buffers, and puts
+each partition chain's exit flop beside its pin. Its global route stopped
+at its own gate (setup −53.8 ps at SS) and was taken for the detailed
+route by hand. Four routing passes (47 minutes at 14 threads) left 898
+violations, spread along the middle channel and in the south strip; the
+clk tree's skew grew to 190.3 ps and sets the worst paths. Its record is
+``top-final-3.rst``.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
@@ -219,6 +238,9 @@ Records:
 * ``top-final-2.rst``: the phase logic's lane stages cut down, the track
   reserve chosen by trials, and the violations narrowed to the crossing of
   the middle and central column channels.
+* ``top-final-3.rst``: the crossing thinned by partial blockages, 898
+  router violations after four passes (top-final-2: 1,775 after six), and
+  the clk tree's skew left as the cause of the worst paths.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is

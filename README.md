@@ -13,22 +13,22 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +14.0 ps (SS), hold +11.3 ps (FF), sign-off slack 72 of 72 items | part-final-5 (ee9c94a) |
-| core clock, top | 1.0 GHz, met in every mode | setup −75.1 ps (SS), hold −22.9 ps (FF) on a layout with 1,775 routing violations | top-final-2 (2e48cb1) |
+| core clock, top | 1.0 GHz, met in every mode | setup −123.2 ps (SS), hold −46.9 ps (FF) on a layout with 898 routing violations | top-final-3 (903223c, 74725e8) |
 | I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off goals (top) |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
 | partition utilization | 52% at the final database | 50.90% | part-final-5 |
-| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-2 |
-| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-2 |
-| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-2 |
-| SLVT share of cells | at most 35% | 2.4% of 309,957 cells (922 SLVT in each partition) | part-final-5, top-final-2 |
-| cells in all | about 230,000 (estimate) | 309,957 in the final netlists (8 x 35,811 and the top's own) | part-final-5, top-final-2 |
-| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,016 to 1,017 (0.10%), traced on the final databases | part-final-5, top-final-2 |
-| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-2 |
-| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-2 |
-| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 1.00%, VSS 0.98% | part-final-5, top-final-2 |
-| DRC and LVS | no class of error beyond a stock block's | partition passes both; top: 104 shorts in LVS, DRC not run | part-final-5, top-final-2 |
+| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-3 |
+| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-3 |
+| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-3 |
+| SLVT share of cells | at most 35% | 2.4% of 312,363 cells (922 SLVT in each partition) | part-final-5, top-final-3 |
+| cells in all | about 230,000 (estimate) | 312,363 in the final netlists (8 x 35,811 and the top's own 25,875) | part-final-5, top-final-3 |
+| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,016 to 1,017 (0.10%), traced on the final databases | part-final-5, top-final-3 |
+| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-3 |
+| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-3 |
+| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 1.00%, VSS 0.98% | part-final-5, top-final-3 |
+| DRC and LVS | no class of error beyond a stock block's | partition passes both; top: 93 shorts in LVS, 14 rules over in DRC (58,783 markers at the grid's V6 arrays) | part-final-5, top-final-3 |
 
-The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed and streamed but not clean: its detailed route was cut after six passes with 1,775 violations, 1,722 of them where the middle channel meets the central column channel (`runs/top-final-2.rst`). Sign-off's run on it, without the drc check, passes 21 checks and leaves routing, lvs, slack, clocks, electrical and record open, each in `signoff/pending` with its figure. Its crossings and levels failed only on a stale pending row and on the partition's report predating the top's RTL change; after the row was removed and the partition's sign-off run again (SIGNOFF PASS), a run of those two checks alone passed both.
+The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed and streamed but not clean: its detailed route was cut after four passes with 898 violations, spread along the middle channel and in the south strip (`runs/top-final-3.rst`). Sign-off's full run on it, with drc for the first time at the top, passes 23 checks and leaves routing, drc, lvs, slack, clocks and electrical open, each in `signoff/pending` with its figure. Most of drc's markers sit at the top grid's via stacks from the M2 rails to the M7 straps, whose V6 cuts stood 34 nm apart; the grid script now gives them a wider pitch, and the top has not been rebuilt on it. The worst paths come from the clk tree's skew (190.3 ps at SS), which is the next work with the routing.
 
 ## Layout of the repository
 
@@ -56,6 +56,6 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 | `make top-final top-views` | the top to GDS, with its hand-off views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
 
-`make signoff` runs the top's detailed route to the router's own end, which top-final-2 did not reach in 73 minutes at 14 threads: its GDS came from six capped passes (`make top-final top-views TOP_ROUTE_END_ITER=5 TOP_FINISH_FROM=5_2_route_failed`), as its record says.
+`make signoff` runs the top's detailed route to the router's own end, which no top run has reached within a session: top-final-3's GDS came from four capped passes (`make top-final top-views TOP_ROUTE_END_ITER=3 TOP_FINISH_FROM=5_2_route_failed`), and its global route was taken past the stage's own setup gate by hand, as its record says.
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count so that runs repeat exactly.
