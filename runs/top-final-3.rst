@@ -9,7 +9,8 @@ channel and up and down the central column channel. The crossing held
 cells on 80% of its area, and the channel between x = 120 and 320 um about
 half.
 
-Changes that went into this run (903223c, 74725e8):
+Changes that went into this run (903223c, and the repair setting of
+74725e8):
 
 * Placement: while the rest is placed, partial blockages let the column
   channels take at most 10% cells and the middle channel within 13 um of
@@ -236,7 +237,10 @@ on VSS against 2.0%), rtl, levels and goals. Open, each in
 shorts), drc, lvs (93 shorts), slack, clocks and electrical. The run
 recorded the top's figures in ``runs/signoff.csv`` (``--record``), and
 failed only on the pending row for record, which nothing failed under
-any more; the row was then removed.
+any more; the row was then removed. A second run of every check but drc
+(own output folder) then gave SIGNOFF PARTIAL with 24 passed, record
+among them (18 of 18 figures), and nothing failed outside the pending
+rows.
 
 * clocks: every port register now lies within 50 ps of its clock's mean
   (in top-final-2 ``in_data[254]`` and ``in_data[255]`` did not); the
@@ -286,3 +290,38 @@ any more; the row was then removed.
    * - drc
      - not run
      - 14 rules over, 58,783 markers of them at the grid's V6 arrays
+
+The project's checks on the final databases, each run in this session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - floorplan, SLVT share
+     - pass: 2.4% SLVT of 312,363 cells
+   * - chains
+     - pass: top chains of 1,016 to 1,017 flops (0.10%), every partition
+       chain's exit flop within 20 um of its pin; the planted faults fail
+       it, the new one (exit flops in the south strip) among them
+   * - scan shift, MBIST through the TAP
+     - pass: all 36 chains flush; 16 of 16 macros done, none failed
+       (status 0x55555555)
+   * - MBIST power, drop at load
+     - pass: MBIST logic 8.752 mW (top) and 7.166 mW (partition); the
+       drops add to 1.66% on VDD and 1.63% on VSS against 3%
+   * - flat timing
+     - fail: setup −123.2 ps at SS in func and mbist, hold −46.9 ps at FF,
+       and misses in shift and capture; every register clock pin takes a
+       clock edge in shift mode now that the clock gates' SE is held at 0
+       there (5ec7455), from 1,762 without one; 38 of 48 items pass
+   * - clock trees
+     - fail: 15 of 38,900 clk tree pins over 320 ps of slew at SS, worst
+       393.6 ps at ``clkbuf_leaf_330_clk_regs/A``; the tck tree passes
+       (top-final-2: 87 tck tree pins over, worst 532.0 ps)
+
+Not run in this session: the planted faults of the floorplan, clock, Vt,
+scan shift, MBIST, MBIST power and drop checks, whose scripts did not
+change; the repair stages on the extracted layout (``make top-eco``); a
+global route with the second repair round of 74725e8.

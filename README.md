@@ -26,6 +26,7 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-3 |
 | MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-3 |
 | static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 1.00%, VSS 0.98% | part-final-5, top-final-3 |
+| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.66%, VSS 1.63% | part-final-5, top-final-3 |
 | DRC and LVS | no class of error beyond a stock block's | partition passes both; top: 93 shorts in LVS, 14 rules over in DRC (58,783 markers at the grid's V6 arrays) | part-final-5, top-final-3 |
 
 The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed and streamed but not clean: its detailed route was cut after four passes with 898 violations, spread along the middle channel and in the south strip (`runs/top-final-3.rst`). Sign-off's full run on it, with drc for the first time at the top, passes 23 checks and leaves routing, drc, lvs, slack, clocks and electrical open, each in `signoff/pending` with its figure. Most of drc's markers sit at the top grid's via stacks from the M2 rails to the M7 straps, whose V6 cuts stood 34 nm apart; the grid script now gives them a wider pitch, and the top has not been rebuilt on it. The worst paths come from the clk tree's skew (190.3 ps at SS), which is the next work with the routing.
