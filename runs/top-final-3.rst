@@ -118,7 +118,8 @@ the incremental stage ran through (74725e8).
 
 The worst path runs from ``u_phase.base[1]`` to ``u_phase.shared_lower[15]``
 in the phase logic, with its launch clock 117 ps later than its capture
-clock (a leaf buffer that drives registers 99 ps away at SS). The stage
+clock: the launching register's leaf buffer takes 98.9 ps at SS to reach
+it. The stage
 stopped at its own gate (setup within 5% of the period, −50 ps), and its
 database was taken for the detailed route by hand. The stage now repairs
 setup again after its reroute while setup or hold misses (74725e8); that
@@ -214,15 +215,17 @@ own):
      - 25,875, 71.6%
 
 The half-cycle paths into the partition chains' exit flops now have
-+320.6 ps at SS in the functional mode (from −75.1 ps). The worst setup path now starts at ``reset_pipe[2]``, whose leaf buffer
++320.6 ps at SS in the functional mode (from −75.1 ps). The worst setup
+path now starts at ``reset_pipe[2]``, whose leaf buffer
 (``clkbuf_leaf_325_clk_regs``) takes 206.6 ps at SS to its eight registers,
 and ends at the output registers ``m_axis_iq_tdata``; the launch clock
-comes about 260 ps after the capture clock. The worst hold paths are scan
-hops in the functional mode (``u_axil.c_rsp_rdata[8]`` to ``c_arst_n``,
-``g_part[1].trunk_in_data[22]`` to ``rsp_rdata[3]``), ``mbist_req`` into its
-synchronizer in shift mode, and ``aresetn`` into its synchronizer in
-capture. Each is clock skew more than wire: the clk tree's skew grew from
-154.4 to 190.3 ps. The tree is the next work, ahead of more routing.
+comes about 260 ps after the capture clock, so the miss is the tree's, not
+the wire's. The worst hold paths are scan hops in the functional mode
+(``u_axil.c_rsp_rdata[8]`` to ``c_arst_n``, ``g_part[1].trunk_in_data[22]``
+to ``rsp_rdata[3]``), ``mbist_req`` into its synchronizer in shift mode, and
+``aresetn`` into its synchronizer in capture; they were not taken apart in
+this run. The clk tree's skew grew from 154.4 to 190.3 ps, and the tree is
+the next work, ahead of more routing.
 
 Sign-off
 --------
