@@ -247,14 +247,17 @@ $(TOP_DIR)/4_1_stitch.odb: $(TOP_DIR)/stamps/4_1_stitch.stamp
 	@grep -E "^(chain_[0-3] |lockup|length)" $(TOP_DIR)/reports/4_1_stitch.txt
 
 # clock trees
-# the register trees from the tree builder and the partitions on an H-tree
-# of their own, with aclk, tck and the partitions' registers brought to the
-# clk registers' mean at the slow corner within the balance tolerance
+# a tree for each strip's clk registers from the tree builder, fed from the
+# port by buffer chains, and the partitions on an H-tree of their own; the
+# clk groups, aclk, tck and the partitions' registers are brought together
+# at the slow corner within the balance tolerance
 TOP_CTS_BUFFERS := $(foreach size,4 8 12,BUFx$(size)_ASAP7_75t_$(firstword $(TOP_VT_TAG)))
 # segments of 60 um: at 120 the tree's nets came out at global route up to
 # 1.7 times their placement estimate, 100 to 200 ps a stage
 TOP_CTS_OPTIONS := -distance_between_buffers 60
 TOP_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_$(firstword $(TOP_VT_TAG))
+# buffer spacing on the feed chains from the clk port to each strip's tree
+TOP_CTS_FEED_UM := 60
 TOP_CTS_BALANCE_PS := 12
 # sign-off bounds clock slew at 60 ps at the typical corner, which the slow
 # corner's figure bounds from above
@@ -267,7 +270,7 @@ TOP_CTS_SLEW_FEEDS := 16
 TOP_HOLD_MARGIN_PS := 5
 TOP_CTS_SDC := $(TOP_PLACE_SDC)
 TOP_CTS_SETTINGS = TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
-  TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) \
+  TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_FEED_UM=$(TOP_CTS_FEED_UM) \
   TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \
   TOP_CTS_SLEW_REACH_UM=$(TOP_CTS_SLEW_REACH_UM) TOP_CTS_SLEW_GROUP=$(TOP_CTS_SLEW_GROUP) \
   TOP_CTS_SLEW_FEEDS=$(TOP_CTS_SLEW_FEEDS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_CTS_SDC=$(TOP_CTS_SDC)

@@ -29,8 +29,146 @@ foreach iterm $part_pins {
   $iterm disconnect
 }
 
+# regions
+# the top's registers stand in strips around the partitions, which a single
+# H-tree spans with branches 110 um long over a partition row (top-final-3:
+# a buffer in the middle channel fed leaves in the south strip over 210 um of
+# M4 and M5, 390 ps of slew); so each strip gets a tree of its own, fed from
+# the port by a chain of buffers that keeps to the channels
+set part_boxes [lmap iterm $part_pins {[$iterm getInst] getBBox}]
+set west_edge [tcl::mathfunc::min {*}[lmap box $part_boxes {$box xMin}]]
+set east_edge [tcl::mathfunc::max {*}[lmap box $part_boxes {$box xMax}]]
+set south_edge [tcl::mathfunc::min {*}[lmap box $part_boxes {$box yMin}]]
+set north_edge [tcl::mathfunc::max {*}[lmap box $part_boxes {$box yMax}]]
+set row_tops [lsort -integer -unique [lmap box $part_boxes {$box yMax}]]
+set row_bottoms [lsort -integer -unique [lmap box $part_boxes {$box yMin}]]
+set middle_low [lindex $row_tops 0]
+set middle_high [lindex $row_bottoms end]
+set column_lefts [lsort -integer -unique [lmap box $part_boxes {$box xMin}]]
+set column_rights [lsort -integer -unique [lmap box $part_boxes {$box xMax}]]
+set center_x [expr {([lindex $column_rights 1] + [lindex $column_lefts 2]) / 2}]
+
+proc region_of {x y} {
+  global west_edge east_edge south_edge north_edge middle_low middle_high
+  if {$x < $west_edge} {
+    return west
+  } elseif {$x > $east_edge} {
+    return east
+  } elseif {$y < $south_edge} {
+    return south
+  } elseif {$y > $north_edge} {
+    return north
+  } elseif {$y >= $middle_low && $y <= $middle_high} {
+    return middle
+  } elseif {$y < $middle_low} {
+    return [expr {$y - $south_edge < $middle_low - $y ? "south" : "middle"}]
+  }
+  return [expr {$y - $middle_high < $north_edge - $y ? "middle" : "north"}]
+}
+
+set region_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend region_sinks [region_of $x $y] $iterm
+  }
+}
+
+set feed_master [$db findMaster [lindex $::env(TOP_CTS_BUFFERS) end]]
+set feed_step [dbu $::env(TOP_CTS_FEED_UM)]
+proc feed_buffer {name input x y} {
+  global block feed_master
+  set buffer [odb::dbInst_create $block $feed_master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+# a buffer every feed step along the path's points, and the last at its end
+proc feed_chain {name input points {last ""}} {
+  global feed_step
+  set net $input
+  set index 0
+  set travelled 0
+  lassign [lindex $points 0] x0 y0
+  foreach point [lrange $points 1 end] {
+    lassign $point x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$length > 0 && $travelled + $length > $feed_step} {
+      set part [expr {double($feed_step - $travelled) / $length}]
+      set x0 [expr {$x0 + ($x1 - $x0) * $part}]
+      set y0 [expr {$y0 + ($y1 - $y0) * $part}]
+      set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      set net [feed_buffer feed_${name}_$index $net $x0 $y0]
+      incr index
+      set travelled 0
+    }
+    set travelled [expr {$travelled + $length}]
+    set x0 $x1
+    set y0 $y1
+  }
+  if {$last eq ""} {
+    set last region_$name
+  }
+  return [feed_buffer $last $net $x0 $y0]
+}
+
+set core [$block getCoreArea]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set lane_y [expr {([$core yMin] + $south_edge) / 2}]
+set middle_y [expr {($middle_low + $middle_high) / 2}]
+set entry [feed_chain entry $clock_net [list [list $port_x [$core yMin]] [list $port_x $lane_y]] feed_entry]
+set hub [feed_chain hub $entry [list [list $port_x $lane_y] [list $center_x $lane_y] [list $center_x $middle_y]] feed_hub]
+set region_roots {}
+dict for {name iterms} $region_sinks {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set x [expr {$x_sum / [llength $iterms]}]
+  set y [expr {$y_sum / [llength $iterms]}]
+  switch $name {
+    middle {
+      set points [list [list $center_x $middle_y] [list $x $middle_y] [list $x $y]]
+      set source $hub
+    }
+    north {
+      set points [list [list $center_x $middle_y] [list $center_x $y] [list $x $y]]
+      set source $hub
+    }
+    default {
+      set points [list [list $port_x $lane_y] [list $x $lane_y] [list $x $y]]
+      set source $entry
+    }
+  }
+  set root [feed_chain $name $source $points]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  dict set region_roots $name $root
+  puts "region $name: [llength $iterms] clock pins, root at [format %.1f [um $x]] [format %.1f [um $y]] um"
+}
+
 # register trees of clk, aclk and tck
+# only the region nets, the clock gates' outputs and the other clocks' ports
+# are roots, so that the feed chains get no tree of their own
+set tree_roots [concat [lmap net [dict values $region_roots] {$net getName}] aclk tck]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
 clock_tree_synthesis \
+  -clk_nets $tree_roots \
   -buf_list $::env(TOP_CTS_BUFFERS) \
   {*}$::env(TOP_CTS_OPTIONS) \
   -sink_clustering_enable \
@@ -101,6 +239,7 @@ foreach pin [sta::all_registers -clock_pins] {
 # net takes a few such buffers at most; in top-final-2 every slow TAP
 # register hung its own buffer on the tck root, which then drove 94 loads
 set feeds {}
+set feed_masters {}
 # the tree's own repair puts wire buffers (wireN) on long leaf nets, which
 # are passed on the way to the leaf, so that in_data[254] and in_data[255]
 # no longer hang on the far end of their leaf's wire (94.5 ps after the
@@ -116,6 +255,7 @@ foreach iterm $slow_pins {
   set feed $net
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
     set feed [[[$driver getInst] findITerm A] getNet]
+    dict set feed_masters $feed [[$driver getInst] getMaster]
   }
   dict lappend feeds $feed $iterm
 }
@@ -150,7 +290,13 @@ dict for {feed iterms} $feeds {
     if {[llength $clusters] > $limit} {
       set source [[lindex $cluster 0 0] getNet]
     }
-    set buffer [odb::dbInst_create $block $slew_master clkbuf_slew_$slew_buffers]
+    # the leaf's own buffer type keeps the leaf's delay (a BUFx4 beside a
+    # BUFx8 leaf came 15 to 20 ps late on the input registers)
+    set master $slew_master
+    if {[dict exists $feed_masters $feed]} {
+      set master [dict get $feed_masters $feed]
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_slew_$slew_buffers]
     set output [odb::dbNet_create $block clknet_slew_$slew_buffers]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $source
@@ -190,6 +336,115 @@ while {$unloaded} {
   }
 }
 puts "clock slew: $slew_pins registers on $slew_buffers buffers of their own"
+
+# clk groups
+# the tree builder gives each strip's registers and each clock gate's
+# registers a tree of its own, whose insertion differs by up to 90 ps
+# (top-final-3, extracted: east strip 541 ps, south strip 634 ps); each
+# group is delayed where its own subtrees begin, the highest pins on its
+# registers' clock paths that lead to no other group, until its mean lies
+# within the tolerance of the latest group's mean before balancing
+proc clk_groups {} {
+  global part region_roots
+  set root_names {}
+  dict for {name net} $region_roots {
+    dict set root_names [$net getName] $name
+  }
+  set times {}
+  set paths {}
+  set below {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [list $part]] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set path [list $iterm]
+    set net [$iterm getNet]
+    set gate ""
+    set key ""
+    while {[llength [$net getBTerms]] == 0} {
+      if {[dict exists $root_names [$net getName]]} {
+        set key [dict get $root_names [$net getName]]
+        break
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        if {$gate eq ""} {
+          set gate [$driver getName]
+        }
+        lappend path [$driver findITerm CLK]
+      } else {
+        lappend path [$driver findITerm A]
+      }
+      set net [[lindex $path end] getNet]
+    }
+    if {$key eq ""} {
+      error "[[$iterm getInst] getName] takes clk from no region tree"
+    }
+    if {$gate ne ""} {
+      append key " gate $gate"
+    }
+    dict lappend times $key [sta::time_sta_ui [dict get $corners slow]]
+    dict lappend paths $key $path
+    foreach step $path {
+      dict set below [$step getId] $key 1
+    }
+  }
+
+  # control points, by the net that they stand on
+  set controls {}
+  dict for {key key_paths} $paths {
+    foreach path $key_paths {
+      set top [lindex $path 0]
+      foreach step $path {
+        if {[dict keys [dict get $below [$step getId]]] ne [list $key]} {
+          break
+        }
+        set top $step
+      }
+      dict set controls $key [[$top getNet] getName] [$top getId] $top
+    }
+  }
+  return [list $times $controls]
+}
+
+set group_stages 0
+set target ""
+for {set round 0} {$round < 20} {incr round} {
+  estimate_parasitics -placement
+  lassign [clk_groups] group_times group_controls
+  set group_means {}
+  dict for {key times} $group_times {
+    dict set group_means $key [mean $times]
+  }
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values $group_means]]
+    dict for {key time} $group_means {
+      puts [format "clk group %s: %d registers, mean %.1f ps" $key [llength [dict get $group_times $key]] $time]
+    }
+  }
+  set early {}
+  dict for {key time} $group_means {
+    if {$target - $time > $tolerance} {
+      lappend early $key
+    }
+  }
+  puts [format "clk groups, round %d: %d groups, %d early of %.1f ps" $round [dict size $group_means] [llength $early] $target]
+  if {![llength $early]} {
+    break
+  }
+  foreach key $early {
+    set count [expr {max(1, int(($target - [dict get $group_means $key]) / 30))}]
+    dict for {net points} [dict get $group_controls $key] {
+      set control [dict values $points]
+      for {set index 0} {$index < $count} {incr index} {
+        set control [delay_stage $control]
+        incr group_stages
+      }
+    }
+  }
+}
+if {[llength $early]} {
+  error "the clk groups are still apart after $round rounds"
+}
+dict set stages clk $group_stages
 
 # register trees
 # aclk and tck share scan_clk with clk in the capture mode, where their
