@@ -373,7 +373,8 @@ define top_eco_stage
 $(TOP_DIR)/stamps/$(1).stamp: $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
   $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
-$(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS)
+$(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS) \
+  $(if $(filter 5_7_eco_route,$(1)),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp
 	$(if $(filter 5_7_eco_route,$(1)),,$$(call top_openroad,flow/top_eco.tcl,$(1)_extract,\
@@ -381,7 +382,7 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp
 	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS)))
 	$$(call top_openroad,flow/top_eco.tcl,$(1),MODE=$(lastword $(subst _, ,$(1))) \
 	  TOP_ECO_STEP=$(if $(filter 5_7_eco_route,$(1)),route,repair) TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
-	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS))
+	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS) TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
 	@cat $(TOP_DIR)/reports/$(1)_summary.txt
 endef
 $(foreach stage,$(TOP_ECO_STAGES),$(eval $(call top_eco_stage,$(stage))))

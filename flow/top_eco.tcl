@@ -45,7 +45,12 @@ if {$step eq "route"} {
   if {[llength $changed]} {
     set_routing_layers -signal M2-M7 -clock $::env(TOP_ROUTE_CLOCK_LAYERS)
     set_thread_count $::env(NUM_THREADS)
-    detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1
+    # the router's passes, capped as in the detailed route when asked
+    set passes {}
+    if {$::env(TOP_ROUTE_END_ITER) ne ""} {
+      set passes [list -droute_end_iter $::env(TOP_ROUTE_END_ITER)]
+    }
+    detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$passes
     set violations [drt::detailed_route_num_drvs]
     if {$violations > 0} {
       write_db $out/${stage}_failed.odb
