@@ -164,6 +164,16 @@ reached.
      - 0
      - 898
      - 25,875 own cells, 71.6%
+   * - top-final-4
+     - pni_top
+     - a1d7ca2, 7c2d54b, 74725e8, on part-final-5's views
+     - GDS, eight routing passes
+     - −108.4 (SS, extracted)
+     - −3,911.2
+     - −51.4 (FF)
+     - 0
+     - 62
+     - 23,441 own cells, 71.4%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -221,6 +231,17 @@ violations, spread along the middle channel and in the south strip; the
 clk tree's skew grew to 190.3 ps and sets the worst paths. Its record is
 ``top-final-3.rst``.
 
+top-final-4 gives each strip around the partitions a clock tree of its
+own, fed by buffer chains along the channels, and balances the strips'
+and the clock gates' groups to one mean; the grid's rail stacks take a
+wider V6 pitch. The clk skew after extraction fell to 122.8 ps (from
+190.3), and the global route ended within its gate (−18.3 ps at SS).
+Eight routing passes (73 minutes at 14 threads) left 62 violations, 61 of
+them on M3 against the rails' via stacks. The repair stages on the
+extracted layout ran, but their routing session routed the whole die
+again and was stopped, so the final database is the route's own. Its
+record is ``top-final-4.rst``.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
@@ -241,6 +262,9 @@ Records:
 * ``top-final-3.rst``: the crossing thinned by partial blockages, 898
   router violations after four passes (top-final-2: 1,775 after six), and
   the clk tree's skew left as the cause of the worst paths.
+* ``top-final-4.rst``: a clock tree for each strip, 62 router violations
+  after eight passes, nearly all at the rails' via stacks, and the first
+  run of the repair stages on the extracted layout.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is

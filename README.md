@@ -13,23 +13,23 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +14.0 ps (SS), hold +11.3 ps (FF), sign-off slack 72 of 72 items | part-final-5 (ee9c94a) |
-| core clock, top | 1.0 GHz, met in every mode | setup −123.2 ps (SS), hold −46.9 ps (FF) on a layout with 898 routing violations | top-final-3 (903223c, 74725e8) |
+| core clock, top | 1.0 GHz, met in every mode | setup −108.4 ps (SS), hold −51.4 ps (FF) on a layout with 62 routing violations | top-final-4 (a1d7ca2, 7c2d54b) |
 | I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off goals (top) |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
 | partition utilization | 52% at the final database | 50.90% | part-final-5 |
-| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-3 |
-| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-3 |
-| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-3 |
-| SLVT share of cells | at most 35% | 2.4% of 312,363 cells (922 SLVT in each partition) | part-final-5, top-final-3 |
-| cells in all | about 230,000 (estimate) | 312,363 in the final netlists (8 x 35,811 and the top's own 25,875) | part-final-5, top-final-3 |
-| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,016 to 1,017 (0.10%), traced on the final databases | part-final-5, top-final-3 |
-| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-3 |
-| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-3 |
-| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 1.00%, VSS 0.98% | part-final-5, top-final-3 |
-| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.66%, VSS 1.63% | part-final-5, top-final-3 |
-| DRC and LVS | no class of error beyond a stock block's | partition passes both; top: 93 shorts in LVS, 14 rules over in DRC (58,783 markers at the grid's V6 arrays) | part-final-5, top-final-3 |
+| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-4 |
+| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-4 |
+| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-4 |
+| SLVT share of cells | at most 35% | 2.4% of 309,929 cells (922 SLVT in each partition) | part-final-5, top-final-4 |
+| cells in all | about 230,000 (estimate) | 309,929 in the final netlists (8 x 35,811 and the top's own 23,441) | part-final-5, top-final-4 |
+| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,016 to 1,017 (0.10%), traced on the final databases | part-final-5, top-final-4 |
+| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-4 |
+| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-4 |
+| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 1.00%, VSS 0.98% | part-final-5, top-final-4 |
+| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.66%, VSS 1.62% | part-final-5, top-final-4 |
+| DRC and LVS | no class of error beyond a stock block's | partition passes both; top: DRC passes on the 250 of 1,250 windows that the check draws, LVS finds 2 shorts | part-final-5, top-final-4 |
 
-The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed and streamed but not clean: its detailed route was cut after four passes with 898 violations, spread along the middle channel and in the south strip (`runs/top-final-3.rst`). Sign-off's full run on it, with drc for the first time at the top, passes 23 checks and leaves routing, drc, lvs, slack, clocks and electrical open, each in `signoff/pending` with its figure. Most of drc's markers sit at the top grid's via stacks from the M2 rails to the M7 straps, whose V6 cuts stood 34 nm apart; the grid script now gives them a wider pitch, and the top has not been rebuilt on it. The worst paths come from the clk tree's skew (190.3 ps at SS), which is the next work with the routing.
+The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed and streamed but not clean: its detailed route was cut after eight passes with 62 violations, 61 of them on M3 against the supply at the top grid's via stacks from the M2 rails to the M7 straps (`runs/top-final-4.rst`). Sign-off's full run on it passes 23 checks and leaves routing, lvs (2 shorts), slack, clocks and electrical open, each in `signoff/pending` with its figure; drc found no judged marker on the 250 windows that it draws and failed only on its pending row, which was then removed. Each strip around the partitions now has a clock tree of its own, which took the clk skew after extraction from 190.3 to 122.8 ps; the worst paths now come from the spread inside the input bank's tree and from the register interface's read data crossing the south partition row. The repair stages on the extracted layout ran, but their routing session routed the whole die again and was stopped, so the final database carries no repair from them.
 
 ## Layout of the repository
 
@@ -57,6 +57,6 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 | `make top-final top-views` | the top to GDS, with its hand-off views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
 
-`make signoff` runs the top's detailed route to the router's own end, which no top run has reached within a session: top-final-3's GDS came from four capped passes (`make top-final top-views TOP_ROUTE_END_ITER=3 TOP_FINISH_FROM=5_2_route_failed`), and its global route was taken past the stage's own setup gate by hand, as its record says.
+`make signoff` runs the top's detailed route to the router's own end, which no top run has reached within a session: top-final-4's route ran eight capped passes at 14 threads (`TOP_ROUTE_END_ITER=7`), and its GDS and views were made from that database with `make top-final top-views TOP_ROUTE_END_ITER=7 TOP_FINISH_FROM=5_2_route_failed`, as its record says.
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count so that runs repeat exactly.
