@@ -23,7 +23,9 @@ Changes that went into this run:
   south strip and up the central column channel to a root in each strip.
   The tree builder is given only the strip roots, the clock gates' outputs
   and the ports of ``aclk`` and ``tck``, so the chains get no tree of
-  their own and no branch crosses a partition. Each strip's registers and
+  their own and each strip's tree stays in its strip. A clock gate whose
+  registers stand in two strips still spans both (``_25294_`` hangs on
+  the middle channel's tree and drives registers in the south strip). Each strip's registers and
   each clock gate's registers then take delay buffers where their own
   subtree begins until their mean lies within 12 ps of the latest group's.
 * Global route (74725e8): after the reroute, setup is repaired again as
@@ -78,10 +80,11 @@ with 86 delay buffers in all.
      - 5,308
      - 4,219
 
-The port registers came out farther from the mean. The farthest are the
-input bank's: the gate's tree spans the whole west strip, and the bank's
-own registers spread from 449 to 555 ps. Slew buffers were given the type
-of the leaf that they bypass, which did not change the latest of them.
+The port registers came out farther from the mean. In a trial of the
+stage on the same placement the latest registers of all were the input
+bank's behind slew buffers, 551 to 555 ps against a mean of 499.5 ps,
+since the gate's tree spans the whole west strip. Giving the slew buffers
+the type of the leaf that they bypass left the latest at 555.5 ps.
 
 Global route
 ------------
@@ -112,8 +115,9 @@ Global route
 The stage ran two rounds after its reroute and ended within its own gate,
 so no database was taken by hand this time. The worst path at its end runs
 from ``u_phase.nco_multiple[1][0]`` through a 32-bit carry chain to
-``u_phase.lane_constant[7][27]``, with the launch clock 52 ps later than
-the capture clock (inside one clock gate's group).
+``u_phase.lane_constant[7][27]``, with the launch clock (under clock gate
+``_25293_``) 52 ps later than the capture clock (the middle channel's own
+tree).
 
 Detailed routing
 ----------------
@@ -127,9 +131,9 @@ The detailed route ran at 14 threads with eight passes
   Error: top_route.tcl, 78 routing leaves 62 router violations,
   0 antenna violations, 0 unrouted nets () and 0 nets above M7
 
-61 of the 62 lie on M3 against VDD or VSS (48 shorts, 14 spacing; 44 in
-the middle channel, 14 in the south strip, 4 in the north strip). Each
-sits at the end of a rail's via stack under an M7 strap, where the
+The 62 are 48 shorts and 14 spacing violations, 44 in the middle
+channel, 14 in the south strip and 4 in the north strip. 61 of them lie
+on M3 against VDD or VSS, and each of these sits at the end of a rail's via stack under an M7 strap, where the
 stack's ``VIA23_1_7_78_78`` and ``VIA34_1_7_78_78`` arrays leave an M3
 bar 0.5 um wide and 34 nm tall across 14 M3 tracks. Since nearly all that
 is left stands at these stacks, the cause is likely the grid rather than
@@ -224,9 +228,9 @@ Sign-off
 Sign-off's full run on top-final-4 (46 minutes at 10 jobs, drc the
 longest) ended with SIGNOFF FAIL and 23 checks passed, ir among them
 (1.00% on VDD and 0.98% on VSS against 2.0%). drc found no judged marker
-on the 250 of the die's 1,250 windows that it draws, so the grid's V6
-arrays are clean now (top-final-3: 58,783 markers of ``V6.S.1-2-3``), and
-it failed only on its pending row, which was then removed. record failed
+on the 250 of the die's 1,250 windows that it draws, where top-final-3
+had 58,783 markers of ``V6.S.1-2-3`` at the grid's V6 arrays, and it
+failed only on its pending row, which was then removed. record failed
 because the figures changed. Open, each in ``signoff/pending`` with its
 figure: routing (62 violations, 44 shorts), lvs (2 shorts), slack, clocks
 and electrical.
