@@ -231,7 +231,10 @@ longest) ended with SIGNOFF FAIL and 23 checks passed, ir among them
 on the 250 of the die's 1,250 windows that it draws, where top-final-3
 had 58,783 markers of ``V6.S.1-2-3`` at the grid's V6 arrays, and it
 failed only on its pending row, which was then removed. record failed
-because the figures changed. Open, each in ``signoff/pending`` with its
+because the figures changed. A run of every check but drc with
+``--record`` then wrote the new figures to ``runs/signoff.csv``, and a
+second such run without it gave SIGNOFF PARTIAL with 24 passed, record
+among them (18 of 18 items). Open, each in ``signoff/pending`` with its
 figure: routing (62 violations, 44 shorts), lvs (2 shorts), slack, clocks
 and electrical.
 
