@@ -219,8 +219,14 @@ wire: a ``BUFx5`` drives 57.5 fF into an ``OAI21x1``, which then takes
 234.6 ps. The worst hold path runs from ``in_data[1]`` to
 ``g_part[0].trunk_in_data[1]`` (−54.5 ps at SS), whose capture clock comes
 147 ps after its launch clock: ``in_data[1]`` is one of the input bank's
-early registers. Both need the tree inside a group to be balanced as well
-as the groups' means, starting with the input bank.
+registers. The bank, the latest group at the tree stage and the one that
+every other group was delayed to, came out early once routed: its 256
+registers arrive at 434 to 496 ps (mean 450.9 ps) against a clk mean of
+502.5 ps at SS, read from the final database with its parasitics. The
+groups were balanced on placement parasitics, and the bank's tree along
+the west strip routed faster than its estimate, which sets the hold misses
+and the port registers' spread. The balance has to be made again on
+routed parasitics, at global route or as a change to the built tree.
 
 Sign-off
 --------

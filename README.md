@@ -29,7 +29,7 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.66%, VSS 1.62% | part-final-5, top-final-4 |
 | DRC and LVS | no class of error beyond a stock block's | partition passes both; top: DRC passes on the 250 of 1,250 windows that the check draws, LVS finds 2 shorts | part-final-5, top-final-4 |
 
-The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed and streamed but not clean: its detailed route was cut after eight passes with 62 violations, 61 of them on M3 against the supply at the top grid's via stacks from the M2 rails to the M7 straps (`runs/top-final-4.rst`). Sign-off's full run on it passes 23 checks and leaves routing, lvs (2 shorts), slack, clocks and electrical open, each in `signoff/pending` with its figure; drc found no judged marker on the 250 windows that it draws and failed only on its pending row, which was then removed. Each strip around the partitions now has a clock tree of its own, which took the clk skew after extraction from 190.3 to 122.8 ps; the worst paths now come from the spread inside the input bank's tree and from the register interface's read data crossing the south partition row. The repair stages on the extracted layout ran, but their routing session routed the whole die again and was stopped, so the final database carries no repair from them.
+The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed and streamed but not clean: its detailed route was cut after eight passes with 62 violations, 61 of them on M3 against the supply at the top grid's via stacks from the M2 rails to the M7 straps (`runs/top-final-4.rst`). Sign-off's full run on it passes 23 checks and leaves routing, lvs (2 shorts), slack, clocks and electrical open, each in `signoff/pending` with its figure; drc found no judged marker on the 250 windows that it draws and failed only on its pending row, which was then removed. Each strip around the partitions now has a clock tree of its own, which took the clk skew after extraction from 190.3 to 122.8 ps; the worst paths now come from the input bank's tree, balanced on placement parasitics and about 50 ps early once routed, and from the register interface's read data crossing the south partition row. The repair stages on the extracted layout ran, but their routing session routed the whole die again and was stopped, so the final database carries no repair from them.
 
 ## Layout of the repository
 
