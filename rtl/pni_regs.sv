@@ -126,6 +126,27 @@ module pni_regs #(
     end
   end
 
+  // answers registered once more on their way from the middle channel, so
+  // that the wire across the south partition row and the completion logic
+  // take a cycle each
+  logic [PARTS-1:0] answer_valid;
+  logic [PARTS-1:0] answer_error;
+  logic [31:0]      answer_rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_valid <= '0;
+      answer_error <= '0;
+    end else begin
+      answer_valid <= cfg_rsp_valid;
+      answer_error <= cfg_rsp_error;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_rdata <= gathered_rdata;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -164,13 +185,13 @@ module pni_regs #(
           rsp_valid <= 1'b1;
         end
         WAIT_PARTS: begin
-          waiting <= waiting & ~cfg_rsp_valid;
-          part_error <= part_error | (|(cfg_rsp_valid & cfg_rsp_error));
-          if ((waiting & ~cfg_rsp_valid) == '0) begin
+          waiting <= waiting & ~answer_valid;
+          part_error <= part_error | (|(answer_valid & answer_error));
+          if ((waiting & ~answer_valid) == '0) begin
             state <= IDLE;
             rsp_valid <= 1'b1;
-            rsp_rdata <= gathered_rdata;
-            rsp_resp <= (part_error || (|(cfg_rsp_valid & cfg_rsp_error))) ? RESP_DECERR : RESP_OKAY;
+            rsp_rdata <= answer_rdata;
+            rsp_resp <= (part_error || (|(answer_valid & answer_error))) ? RESP_DECERR : RESP_OKAY;
           end
         end
       endcase
