@@ -24,7 +24,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(TOP_M9
 add_pdn_connect -grid core -layers {M1 M2}
 # the rails' stacks to M7 take the partitions' cut pitch, since at pdngen's
 # default their V6 cuts stand 34 nm apart (the deck wants 45)
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+# the stacks are two cuts wide: at the strap's full width their M3 and M4
+# pads spanned 14 M3 tracks at every rail, and 61 of the 62 violations left
+# by the detailed route of run top-final-4 were M3 wires at their ends
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 # pdngen's default M8 to M9 arrays break the stream-out check; this pitch does not
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
