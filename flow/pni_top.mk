@@ -353,20 +353,26 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_2_route.stamp
 	  $(TOP_CORNERS))
 	@grep -E "^(router|antenna|unrouted|wire_length_um)" $(TOP_DIR)/reports/5_2_route_summary.txt
 
-# repair on the extracted layout, one mode a session (setup and hold in the
-# functional mode, hold in the others), then one session routes the nets of
-# every cell that they added or resized
-TOP_ECO_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS)
-TOP_ECO_FROM_5_3_eco_func := 5_2_route
-TOP_ECO_FROM_5_4_eco_shift := 5_3_eco_func
-TOP_ECO_FROM_5_5_eco_capture := 5_4_eco_shift
-TOP_ECO_FROM_5_6_eco_mbist := 5_5_eco_capture
-TOP_ECO_FROM_5_7_eco_route := 5_6_eco_mbist
-TOP_ECO_STAGES := 5_3_eco_func 5_4_eco_shift 5_5_eco_capture 5_6_eco_mbist 5_7_eco_route
+# on the extracted layout: the clk groups balanced again, then repair, one
+# mode a session (setup and hold in the functional mode, hold in the
+# others), then one session routes the nets of every cell that they added or
+# resized
+TOP_ECO_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
+  TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) \
+  TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS)
+TOP_ECO_FROM_5_3_eco_clock := 5_2_route
+TOP_ECO_FROM_5_4_eco_func := 5_3_eco_clock
+TOP_ECO_FROM_5_5_eco_shift := 5_4_eco_func
+TOP_ECO_FROM_5_6_eco_capture := 5_5_eco_shift
+TOP_ECO_FROM_5_7_eco_mbist := 5_6_eco_capture
+TOP_ECO_FROM_5_8_eco_route := 5_7_eco_mbist
+TOP_ECO_STAGES := 5_3_eco_clock 5_4_eco_func 5_5_eco_shift 5_6_eco_capture 5_7_eco_mbist 5_8_eco_route
 TOP_FINISH_FROM := 5_2_route
 
-top-eco: $(TOP_DIR)/5_7_eco_route.odb
+top-eco: $(TOP_DIR)/5_8_eco_route.odb
 .PHONY: top-eco
+
+top_eco_step = $(if $(filter 5_8_eco_route,$(1)),route,$(if $(filter 5_3_eco_clock,$(1)),clock,repair))
 
 # stage: its stamp, from the stage before it, and its database
 define top_eco_stage
@@ -374,14 +380,14 @@ $(TOP_DIR)/stamps/$(1).stamp: $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
   $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS) \
-  $(if $(filter 5_7_eco_route,$(1)),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
+  $(if $(filter 5_8_eco_route,$(1)),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp
-	$(if $(filter 5_7_eco_route,$(1)),,$$(call top_openroad,flow/top_eco.tcl,$(1)_extract,\
+	$(if $(filter 5_8_eco_route,$(1)),,$$(call top_openroad,flow/top_eco.tcl,$(1)_extract,\
 	  MODE=$(lastword $(subst _, ,$(1))) TOP_ECO_STEP=extract TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
 	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS)))
 	$$(call top_openroad,flow/top_eco.tcl,$(1),MODE=$(lastword $(subst _, ,$(1))) \
-	  TOP_ECO_STEP=$(if $(filter 5_7_eco_route,$(1)),route,repair) TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
+	  TOP_ECO_STEP=$(call top_eco_step,$(1)) TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
 	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS) TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
 	@cat $(TOP_DIR)/reports/$(1)_summary.txt
 endef

@@ -77,6 +77,215 @@ if {$step eq "extract"} {
   exit
 }
 
+# clk groups on the extracted layout
+# the tree's stage balances each strip's and each clock gate's registers on
+# placement estimates, which put the feed chains along the south strip at
+# 0.17 fF/um where they extract at 0.07 to 0.10 (run top-final-4), so the
+# west and east strips, at the chains' far ends, came 52 and 40 ps before
+# the clk mean once routed; an early group gets delay buffers where its own
+# subtree begins, as in the tree's stage, until it lies within the
+# tolerance of the mean of every clk register
+if {$step eq "clock"} {
+  set mode func
+  read_mode_sdc flow/sdc/${top}_func.sdc
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/${stage}.spef
+  }
+
+  # group of each clk register: its first clock gate and the strip's root
+  # net that the tree's stage named, with the path up to that root
+  proc clk_groups {} {
+    global part
+    set times {}
+    set paths {}
+    set below {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies [list $part]] clk] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set path [list $iterm]
+      set net [$iterm getNet]
+      set gate ""
+      set key ""
+      while {[llength [$net getBTerms]] == 0} {
+        if {[regexp {^clknet_region_[a-z_]+$} [$net getName]]} {
+          set key [$net getName]
+          break
+        }
+        set driver [[$net getFirstOutput] getInst]
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+          if {$gate eq ""} {
+            set gate [$driver getName]
+          }
+          lappend path [$driver findITerm CLK]
+        } else {
+          lappend path [$driver findITerm A]
+        }
+        set net [[lindex $path end] getNet]
+      }
+      if {$key eq ""} {
+        error "[[$iterm getInst] getName] takes clk from no strip's root"
+      }
+      if {$gate ne ""} {
+        append key " gate $gate"
+      }
+      dict lappend times $key [sta::time_sta_ui [dict get $corners slow]]
+      dict lappend paths $key $path
+      foreach step $path {
+        dict set below [$step getId] $key 1
+      }
+    }
+    set controls {}
+    dict for {key key_paths} $paths {
+      foreach path $key_paths {
+        set top [lindex $path 0]
+        foreach step $path {
+          if {[dict keys [dict get $below [$step getId]]] ne [list $key]} {
+            break
+          }
+          set top $step
+        }
+        dict set controls $key [[$top getNet] getName] [$top getId] $top
+      }
+    }
+    return [list $times $controls]
+  }
+
+  set delay_master [[ord::get_db] findMaster $::env(TOP_CTS_DELAY_BUFFER)]
+  set delay_index 0
+  proc delay_stage {iterms} {
+    global block delay_master delay_index
+    set net [[lindex $iterms 0] getNet]
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_eco_delay_$delay_index]
+    set output [odb::dbNet_create $block clknet_eco_delay_$delay_index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [[[lindex $iterms 0] getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    odb::dbBoolProperty_create $buffer eco_changed 1
+    incr delay_index
+    return [list [$buffer findITerm A]]
+  }
+
+  set before [arrival_lines [clock_arrivals]]
+  set before_ports [port_register_lines]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  set tolerance $::env(TOP_CTS_BALANCE_PS)
+  set file [open $reports/${stage}_groups.txt w]
+  # the target stays at the mean before any delay; on run top-final-4's
+  # route a target that followed the mean climbed by 17 ps in four rounds
+  # and left the partitions' registers 19 ps before the top's
+  set target ""
+  for {set round 0} {$round < 10} {incr round} {
+    lassign [clk_groups] group_times group_controls
+    if {$target eq ""} {
+      set target [mean [concat {*}[dict values $group_times]]]
+    }
+    set early {}
+    dict for {key times} $group_times {
+      set time [mean $times]
+      puts $file [format "round %d group %s registers %d mean %.1f" $round $key [llength $times] $time]
+      if {$target - $time > $tolerance} {
+        lappend early $key
+      }
+    }
+    puts $file [format "round %d target %.1f early %d" $round $target [llength $early]]
+    if {![llength $early]} {
+      break
+    }
+    # a stage adds about 25 ps on the extracted layout
+    foreach key $early {
+      set count [expr {max(1, int(($target - [mean [dict get $group_times $key]]) / 25))}]
+      dict for {net points} [dict get $group_controls $key] {
+        set control [dict values $points]
+        for {set index 0} {$index < $count} {incr index} {
+          set control [delay_stage $control]
+        }
+      }
+    }
+  }
+  close $file
+  if {[llength $early]} {
+    error "the clk groups are still apart after $round rounds"
+  }
+
+  # clock slew
+  # a leaf whose registers see more than the tree's slew limit at the slow
+  # corner once extracted (73.8 ps at most in run top-final-4) takes the
+  # next larger buffer of the tree's list
+  proc slow_clock_drivers {} {
+    global part
+    set found {}
+    foreach pin [sta::all_registers -clock_pins] {
+      if {[[[$pin instance] cell] name] eq $part} {
+        continue
+      }
+      set vertex [lindex [$pin vertices] 0]
+      set slew [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+      if {$slew > $::env(TOP_CTS_SLEW_PS)} {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+          dict set found [$driver getInst] 1
+        }
+      }
+    }
+    return [dict keys $found]
+  }
+  set buffer_sizes $::env(TOP_CTS_BUFFERS)
+  set resized 0
+  set slow_before [llength [slow_clock_drivers]]
+  foreach inst [slow_clock_drivers] {
+    set index [lsearch $buffer_sizes [[$inst getMaster] getName]]
+    if {$index >= 0 && $index < [llength $buffer_sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr {$index + 1}]]]
+      $inst setPlacementStatus PLACED
+      if {[odb::dbBoolProperty_find $inst eco_changed] eq "NULL"} {
+        odb::dbBoolProperty_create $inst eco_changed 1
+      }
+      incr resized
+    }
+  }
+  set slow_after [llength [slow_clock_drivers]]
+
+  # only the delay buffers and the resized leaves are legalized
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  global_connect
+  save_stage $stage
+
+  set file [open $reports/${stage}_summary.txt w]
+  puts $file "delay_buffers $delay_index"
+  puts $file "slow_clock_drivers_before $slow_before"
+  puts $file "clock_drivers_resized $resized"
+  puts $file "slow_clock_drivers_after $slow_after"
+  puts $file "rounds $round"
+  foreach line $before {
+    puts $file "before_$line"
+  }
+  foreach line $before_ports {
+    puts $file "before_$line"
+  }
+  puts $file [join [arrival_lines [clock_arrivals]] \n]
+  puts $file [join [port_register_lines] \n]
+  close $file
+  exit
+}
+
 # repair session of one mode
 set mode $::env(MODE)
 read_mode_sdc flow/sdc/${top}_$mode.sdc
