@@ -322,6 +322,10 @@ TOP_ROUTE_ADJUSTMENT := M2 0.2 M3 0.1 M4-M7 0
 TOP_ROUTE_ITERATIONS := 15
 TOP_ROUTE_SDC := $(TOP_PLACE_SDC)
 TOP_ROUTE_CLOCK_LAYERS := M4-M7
+# worst setup at SS after global routing that lets the detailed route start:
+# 5% of the period; a run that routes past it to see its layout says so in
+# its record
+TOP_GRT_SETUP_GATE_PS ?= 50
 TOP_ROUTE_SETTINGS = TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) TOP_ROUTE_SDC=$(TOP_ROUTE_SDC) \
   TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS)
@@ -331,10 +335,12 @@ top-route: $(TOP_DIR)/5_2_route.odb
 $(TOP_DIR)/stamps/5_1_grt.stamp: $(TOP_DIR)/4_3_capture.odb
 $(TOP_DIR)/stamps/5_1_grt.stamp: STAGE_INPUTS = flow/top_global_route.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
   $(TOP_SDC) $(TOP_DIR)/4_3_capture.odb
-$(TOP_DIR)/stamps/5_1_grt.stamp: STAGE_SETTINGS = $(TOP_ROUTE_SETTINGS) $(TOP_CORNERS)
+$(TOP_DIR)/stamps/5_1_grt.stamp: STAGE_SETTINGS = $(TOP_ROUTE_SETTINGS) TOP_GRT_SETUP_GATE_PS=$(TOP_GRT_SETUP_GATE_PS) \
+  $(TOP_CORNERS)
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/stamps/5_1_grt.stamp
-	$(call top_openroad,flow/top_global_route.tcl,5_1_grt,TOP_GRT_FROM=4_3_capture $(TOP_ROUTE_SETTINGS) $(TOP_CORNERS))
+	$(call top_openroad,flow/top_global_route.tcl,5_1_grt,TOP_GRT_FROM=4_3_capture $(TOP_ROUTE_SETTINGS) \
+	  TOP_GRT_SETUP_GATE_PS=$(TOP_GRT_SETUP_GATE_PS) $(TOP_CORNERS))
 	@grep -E "^(overflow|setup|hold)" $(TOP_DIR)/reports/5_1_grt_summary.txt
 
 $(TOP_DIR)/stamps/5_2_route.stamp: $(TOP_DIR)/5_1_grt.odb

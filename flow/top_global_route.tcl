@@ -148,11 +148,12 @@ puts $file "cells_added $repaired"
 puts $file "rounds_after_reroute $rounds"
 close $file
 
-# detailed routing starts only on a clean route with setup within 5% of
-# the period and hold within 5 ps at both corners
+# detailed routing starts only on a clean route with setup within the
+# gate (5% of the period unless a run sets it wider to see its layout) and
+# hold within 5 ps at both corners
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-if {$setup < -0.05 * $period || $hold < -5} {
+if {$setup < -$::env(TOP_GRT_SETUP_GATE_PS) || $hold < -5} {
   write_db $out/5_1_grt_late.odb
   error [format "setup is %.1f ps and hold %.1f ps after global routing" $setup $hold]
 }
