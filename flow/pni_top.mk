@@ -374,6 +374,10 @@ TOP_ECO_FROM_5_7_eco_mbist := 5_6_eco_capture
 TOP_ECO_FROM_5_8_eco_route := 5_7_eco_mbist
 TOP_ECO_STAGES := 5_3_eco_clock 5_4_eco_func 5_5_eco_shift 5_6_eco_capture 5_7_eco_mbist 5_8_eco_route
 TOP_FINISH_FROM := 5_2_route
+# a cap on the ECO route's passes, as for the detailed route; a capped
+# session that ends with violations leaves 5_8_eco_route_failed, which
+# TOP_ECO_FROM_5_8_eco_route=5_8_eco_route_failed takes up again as it stands
+TOP_ECO_ROUTE_END_ITER ?= 4
 
 top-eco: $(TOP_DIR)/5_8_eco_route.odb
 .PHONY: top-eco
@@ -386,7 +390,7 @@ $(TOP_DIR)/stamps/$(1).stamp: $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
   $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS) \
-  $(if $(filter 5_8_eco_route,$(1)),TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
+  $(if $(filter 5_8_eco_route,$(1)),TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp
 	$(if $(filter 5_8_eco_route,$(1)),,$$(call top_openroad,flow/top_eco.tcl,$(1)_extract,\
@@ -394,7 +398,7 @@ $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp
 	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS)))
 	$$(call top_openroad,flow/top_eco.tcl,$(1),MODE=$(lastword $(subst _, ,$(1))) \
 	  TOP_ECO_STEP=$(call top_eco_step,$(1)) TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
-	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS) TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER))
+	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS) TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
 	@cat $(TOP_DIR)/reports/$(1)_summary.txt
 endef
 $(foreach stage,$(TOP_ECO_STAGES),$(eval $(call top_eco_stage,$(stage))))

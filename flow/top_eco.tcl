@@ -37,9 +37,13 @@ if {$step eq "route"} {
       }
     }
   }
-  foreach net [dict keys $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # a failed routing session's database is taken up again as it stands, so
+  # that the router goes on from its last pass rather than from the start
+  if {![string match *_failed $::env(TOP_ECO_FROM)]} {
+    foreach net [dict keys $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
   if {[llength $changed]} {
