@@ -92,14 +92,14 @@ take the same 100 MHz scan clock. The chains invert.
      - length (flops)
      - run
    * - 0 to 3, the top's own
-     - 1,016 to 1,017
-     - top-final-4
+     - 1,028 to 1,029
+     - top-final-5
    * - 4 + 4p + c, chain c of partition p
      - 687 to 688 in the partition, plus one exit flop in the top
-     - part-final-5, top-final-4
+     - part-final-5, top-final-5
 
-The lengths are traced on the final databases. The top's layout is not
-clean yet (run top-final-4), so its chains can still change with its next
+The lengths are traced on the final databases. The top's timing is not
+closed yet (run top-final-5), so its chains can still change with its next
 run.
 
 MBIST: load MBIST_START into the TAP instruction register with the core
@@ -107,6 +107,6 @@ out of reset, wait at least 700 core cycles, then load MBIST_STATUS and
 shift out 32 bits: done and fail for each of the 16 macros. March C-
 leaves every table word zero, so the tables must be loaded again. In a
 simulation of the final top netlist with the partitions' final netlists
-(run top-final-4, ``make check-mbist-gates``), every macro reported done
+(run top-final-5, ``make check-mbist-gates``), every macro reported done
 without failure (status 0x55555555), and a pattern flushed through all 36
 chains (``make check-scan-shift``).

@@ -174,6 +174,16 @@ reached.
      - 0
      - 62
      - 23,441 own cells, 71.4%
+   * - top-final-5
+     - pni_top
+     - ccf5c3c (RTL), 455abb1, cbd83aa, 18ba7e8, 8079e54, on part-final-5's views
+     - GDS, clean after five routing passes
+     - −147.4 (SS, extracted)
+     - −2,747.5
+     - −43.2 (FF)
+     - 0
+     - 0
+     - 23,212 own cells, 71.4%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -242,6 +252,18 @@ extracted layout ran, but their routing session routed the whole die
 again and was stopped, so the final database is the route's own. Its
 record is ``top-final-4.rst``.
 
+top-final-5 registers the partitions' answers once more in the south
+strip (RTL ccf5c3c), gives the grid's rail stacks two cuts, and adds an ECO
+stage that balances the clk groups again on the extracted layout. The
+detailed route came out clean after five passes (66 minutes at 14
+threads), with nothing left at the rails. Its global route missed its own
+gate (setup −132.6 ps at SS, the phase path's shared sum, whose cells the
+placement spread over three strips) and was routed past it to see the
+layout. The ECO stages closed hold and brought the port registers within
+39 ps of the mean, but their routing left 14 violations in one spot of
+the south strip after two sessions, so the top was finished from the
+clean route. Its record is ``top-final-5.rst``.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
@@ -265,6 +287,9 @@ Records:
 * ``top-final-4.rst``: a clock tree for each strip, 62 router violations
   after eight passes, nearly all at the rails' via stacks, and the first
   run of the repair stages on the extracted layout.
+* ``top-final-5.rst``: narrow rail stacks and a clean detailed route,
+  the clock balance and repair on the extracted layout, three placements
+  of the phase path tried and not kept.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is

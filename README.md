@@ -13,23 +13,23 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +14.0 ps (SS), hold +11.3 ps (FF), sign-off slack 72 of 72 items | part-final-5 (ee9c94a) |
-| core clock, top | 1.0 GHz, met in every mode | setup −108.4 ps (SS), hold −51.4 ps (FF) on a layout with 62 routing violations | top-final-4 (a1d7ca2, 7c2d54b) |
+| core clock, top | 1.0 GHz, met in every mode | setup −147.4 ps (SS), hold −43.2 ps (FF), on a clean route | top-final-5 (ccf5c3c, 455abb1) |
 | I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off goals (top) |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
 | partition utilization | 52% at the final database | 50.90% | part-final-5 |
-| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-4 |
-| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-4 |
-| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-4 |
-| SLVT share of cells | at most 35% | 2.4% of 309,929 cells (922 SLVT in each partition) | part-final-5, top-final-4 |
-| cells in all | about 230,000 (estimate) | 309,929 in the final netlists (8 x 35,811 and the top's own 23,441) | part-final-5, top-final-4 |
-| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,016 to 1,017 (0.10%), traced on the final databases | part-final-5, top-final-4 |
-| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-4 |
-| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-4 |
-| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 1.00%, VSS 0.98% | part-final-5, top-final-4 |
+| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-5 |
+| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-5 |
+| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-5 |
+| SLVT share of cells | at most 35% | 2.4% of 309,700 cells (922 SLVT in each partition) | part-final-5, top-final-5 |
+| cells in all | about 230,000 (estimate) | 309,700 in the final netlists (8 x 35,811 and the top's own 23,212) | part-final-5, top-final-5 |
+| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,028 to 1,029 (0.10%), traced on the final databases | part-final-5, top-final-5 |
+| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-5 |
+| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-5 |
+| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 1.00%, VSS 0.98% | part-final-5, top-final-5 |
 | static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.66%, VSS 1.62% | part-final-5, top-final-4 |
-| DRC and LVS | no class of error beyond a stock block's | partition passes both; top: DRC passes on the 250 of 1,250 windows that the check draws, LVS finds 2 shorts | part-final-5, top-final-4 |
+| DRC and LVS | no class of error beyond a stock block's | partition passes both; top passes LVS, and DRC on the 250 of 1,250 windows that the check draws | part-final-5, top-final-5 |
 
-The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed and streamed but not clean: its detailed route was cut after eight passes with 62 violations, 61 of them on M3 against the supply at the top grid's via stacks from the M2 rails to the M7 straps (`runs/top-final-4.rst`). Sign-off's full run on it passes 23 checks and leaves routing, lvs (2 shorts), slack, clocks and electrical open, each in `signoff/pending` with its figure; drc found no judged marker on the 250 windows that it draws and failed only on its pending row, which was then removed. Each strip around the partitions now has a clock tree of its own, which took the clk skew after extraction from 190.3 to 122.8 ps; the worst paths now come from the input bank's tree, balanced on placement parasitics and about 50 ps early once routed, and from the register interface's read data crossing the south partition row. The repair stages on the extracted layout ran, but their routing session routed the whole die again and was stopped, so the final database carries no repair from them.
+The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed clean and streamed (run top-final-5, `runs/top-final-5.rst`): its detailed route ended without violations after five passes once the grid's rail stacks were narrowed to two cuts, and sign-off's full run finds nothing under routing or lvs and passes drc on the windows that it draws. The top is not signed off, since its timing misses: setup at SS on the phase path's shared sum, whose cells the placement spread over three strips, and hold at every corner from the input bank, whose registers, the latest group on placement estimates, arrive 40 ps before the clk mean once routed. Slack, clocks and electrical stand open in `signoff/pending` with their figures. An ECO stage that balances the clock groups on the extracted layout, followed by hold repair, closed hold and brought the port registers within 39 ps of the mean, but its routing left 14 violations in one spot of the south strip, so the final database was finished from the clean route without it.
 
 ## Layout of the repository
 
@@ -57,6 +57,6 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 | `make top-final top-views` | the top to GDS, with its hand-off views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
 
-`make signoff` runs the top's detailed route to the router's own end, which no top run has reached within a session: top-final-4's route ran eight capped passes at 14 threads (`TOP_ROUTE_END_ITER=7`), and its GDS and views were made from that database with `make top-final top-views TOP_ROUTE_END_ITER=7 TOP_FINISH_FROM=5_2_route_failed`, as its record says.
+`make signoff` stops at the top's global route, whose setup (−132.6 ps at SS) misses the gate of 5% of the period that the flow sets before the detailed route. top-final-5 was routed past it, and its GDS and views were made with `make top-final top-views TOP_GRT_SETUP_GATE_PS=150 TOP_ROUTE_END_ITER=9`, as its record says. The ECO stages on the extracted layout run with `make top-eco`, and the finish takes them with `TOP_FINISH_FROM=5_8_eco_route` once their routing is clean.
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count so that runs repeat exactly.
