@@ -236,7 +236,12 @@ lvs found nothing and failed only on their pending rows, which were then
 removed. drc passed on the 250 of the die's 1,250 windows that it draws,
 and ir read 1.00% on VDD and 0.98% on VSS against 2.0%, as in
 top-final-4. levels failed since the partition's sign-off report is older
-than ``rtl/pni_regs.sv``, which the register stage changed.
+than ``rtl/pni_regs.sv``, which the register stage changed. The
+partition's full run was then made again on this RTL and gave SIGNOFF
+PASS (28 checks passed, record 16 of 16). A second top run of every check
+but drc, after both, gave SIGNOFF PARTIAL with 26 passed, routing, lvs,
+levels and record (18 of 18 items) among them, and slack, clocks and
+electrical open.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +288,10 @@ The project's checks on the final databases, each run in this session:
    * - scan shift, MBIST through the TAP
      - pass: all 36 chains flush; 16 of 16 macros done, none failed
        (status 0x55555555)
-   * - MBIST power
-     - pass: MBIST logic 8.202 mW (top) and 7.166 mW (partition)
+   * - MBIST power, drop at load
+     - pass: MBIST logic 8.202 mW (top) and 7.166 mW (partition); at 1.25
+       times the functional load (208.8 mW) the drops add to 1.66% on VDD
+       and 1.63% on VSS against 3%
    * - clock trees
      - pass, 40 of 40 items: worst tree pin 147.7 ps at SS against 320
        (top-final-4: 222.6 ps)

@@ -26,10 +26,10 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-5 |
 | MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-5 |
 | static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 1.00%, VSS 0.98% | part-final-5, top-final-5 |
-| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.66%, VSS 1.62% | part-final-5, top-final-4 |
+| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.66%, VSS 1.63% | part-final-5, top-final-5 |
 | DRC and LVS | no class of error beyond a stock block's | partition passes both; top passes LVS, and DRC on the 250 of 1,250 windows that the check draws | part-final-5, top-final-5 |
 
-The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed clean and streamed (run top-final-5, `runs/top-final-5.rst`): its detailed route ended without violations after five passes once the grid's rail stacks were narrowed to two cuts, and sign-off's full run finds nothing under routing or lvs and passes drc on the windows that it draws. The top is not signed off, since its timing misses: setup at SS on the phase path's shared sum, whose cells the placement spread over three strips, and hold at every corner from the input bank, whose registers, the latest group on placement estimates, arrive 40 ps before the clk mean once routed. Slack, clocks and electrical stand open in `signoff/pending` with their figures. An ECO stage that balances the clock groups on the extracted layout, followed by hold repair, closed hold and brought the port registers within 39 ps of the mean, but its routing left 14 violations in one spot of the south strip, so the final database was finished from the clean route without it.
+The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed clean and streamed (run top-final-5, `runs/top-final-5.rst`): its detailed route ended without violations after five passes once the grid's rail stacks were narrowed to two cuts, and sign-off finds nothing under routing or lvs, passes drc on the windows that it draws, and passes 26 checks in its run of every check but drc. The top is not signed off, since its timing misses: setup at SS on the phase path's shared sum, whose cells the placement spread over three strips, and hold at every corner from the input bank, whose registers, the latest group on placement estimates, arrive 40 ps before the clk mean once routed. Slack, clocks and electrical stand open in `signoff/pending` with their figures. An ECO stage that balances the clock groups on the extracted layout, followed by hold repair, closed hold and brought the port registers within 39 ps of the mean, but its routing left 14 violations in one spot of the south strip, so the final database was finished from the clean route without it.
 
 ## Layout of the repository
 
