@@ -363,9 +363,11 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_2_route.stamp
 # mode a session (setup and hold in the functional mode, hold in the
 # others), then one session routes the nets of every cell that they added or
 # resized
+TOP_ECO_PADDING_SITES := 1
 TOP_ECO_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) \
-  TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS)
+  TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \
+  TOP_ECO_PADDING_SITES=$(TOP_ECO_PADDING_SITES)
 TOP_ECO_FROM_5_3_eco_clock := 5_2_route
 TOP_ECO_FROM_5_4_eco_func := 5_3_eco_clock
 TOP_ECO_FROM_5_5_eco_shift := 5_4_eco_func

@@ -363,6 +363,7 @@ if {$setup_miss || $hold_miss || $slew_miss} {
     }
   }
 
+  set moved {}
   foreach inst [$block getInsts] {
     if {![dict exists $masters $inst] || [dict get $masters $inst] ne [$inst getMaster]} {
       if {[odb::dbBoolProperty_find $inst eco_changed] eq "NULL"} {
@@ -371,7 +372,17 @@ if {$setup_miss || $hold_miss || $slew_miss} {
       if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
       }
+      lappend moved [get_cells [$inst getName]]
     }
+  }
+
+  # New and resized cells keep free sites beside them, so that the routing
+  # session reaches their pins among the locked cells. In top-final-5 the
+  # hold buffers filled the south strip at the foot of the central column
+  # channel, where 21 of the routing session's 22 violations stayed.
+  if {[llength $moved]} {
+    set_placement_padding -instances $moved -left $::env(TOP_ECO_PADDING_SITES) \
+      -right $::env(TOP_ECO_PADDING_SITES)
   }
   detailed_placement
   foreach inst [$block getInsts] {
