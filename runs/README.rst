@@ -184,6 +184,16 @@ reached.
      - 0
      - 0
      - 23,212 own cells, 71.4%
+   * - top-final-6
+     - pni_top
+     - 3996da0 (RTL), a35f26a, on part-final-5's views
+     - GDS, clean after eight routing passes
+     - −78.0 (SS, extracted)
+     - −2,035.6
+     - −116.9 (FF)
+     - 0
+     - 0
+     - 24,778 own cells, 71.5%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -264,6 +274,19 @@ layout. The ECO stages closed hold and brought the port registers within
 the south strip after two sessions, so the top was finished from the
 clean route. Its record is ``top-final-5.rst``.
 
+top-final-6 gives the phase path's sums shorter stages (RTL 3996da0): a
+carry-save level before the shared sum, and the step and lane multiples
+in halves. Its global route met the gate (+0.3 ps at SS), and the
+detailed route came out clean after eight passes (131 minutes at 14
+threads). After extraction setup read −78.0 ps at SS (top-final-5:
+−147.4), on the phase path's crossings from the south strip to the
+middle channel. Hold read −116.9 ps at FF, because a wire buffer that the
+tree's repair placed drives 126 um of M4 and makes the trunk input
+registers of partitions 0 and 1 about 150 ps late. The ECO stages closed
+hold, but their routing left 20 violations where the column channel
+between partitions 0 and 1 meets the middle channel, so the top was
+finished from the clean route again. Its record is ``top-final-6.rst``.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
@@ -290,6 +313,10 @@ Records:
 * ``top-final-5.rst``: narrow rail stacks and a clean detailed route,
   the clock balance and repair on the extracted layout, three placements
   of the phase path tried and not kept.
+* ``top-final-6.rst``: the phase path's sums in shorter stages, a late
+  clock branch on M4 after routing, the ECO route's violations at a
+  crossing, and a second RTL step tried through global route and not
+  kept.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is

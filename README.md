@@ -13,23 +13,23 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +14.0 ps (SS), hold +11.3 ps (FF), sign-off slack 72 of 72 items | part-final-5 (ee9c94a) |
-| core clock, top | 1.0 GHz, met in every mode | setup −147.4 ps (SS), hold −43.2 ps (FF), on a clean route | top-final-5 (ccf5c3c, 455abb1) |
+| core clock, top | 1.0 GHz, met in every mode | setup −78.0 ps (SS), hold −116.9 ps (FF), on a clean route | top-final-6 (3996da0) |
 | I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off goals (top) |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
 | partition utilization | 52% at the final database | 50.90% | part-final-5 |
-| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-5 |
-| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-5 |
-| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-5 |
-| SLVT share of cells | at most 35% | 2.4% of 309,700 cells (922 SLVT in each partition) | part-final-5, top-final-5 |
-| cells in all | about 230,000 (estimate) | 309,700 in the final netlists (8 x 35,811 and the top's own 23,212) | part-final-5, top-final-5 |
-| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,028 to 1,029 (0.10%), traced on the final databases | part-final-5, top-final-5 |
-| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-5 |
-| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-5 |
-| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 1.00%, VSS 0.98% | part-final-5, top-final-5 |
-| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.66%, VSS 1.63% | part-final-5, top-final-5 |
-| DRC and LVS | no class of error beyond a stock block's | partition passes both; top passes LVS, and DRC on the 250 of 1,250 windows that the check draws | part-final-5, top-final-5 |
+| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-6 |
+| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-6 |
+| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-6 |
+| SLVT share of cells | at most 35% | 2.4% of 311,266 cells (922 SLVT in each partition) | part-final-5, top-final-6 |
+| cells in all | about 230,000 (estimate) | 311,266 in the final netlists (8 x 35,811 and the top's own 24,778) | part-final-5, top-final-6 |
+| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,077 to 1,078 (0.09%), traced on the final databases | part-final-5, top-final-6 |
+| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-6 |
+| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-6 |
+| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 0.99%, VSS 1.40% | part-final-5, top-final-6 |
+| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.65%, VSS 2.15% | part-final-5, top-final-6 |
+| DRC and LVS | no class of error beyond a stock block's | partition passes both; top passes LVS, and DRC on the 250 of 1,250 windows that the check draws | part-final-5, top-final-6 |
 
-The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5). The top is routed clean and streamed (run top-final-5, `runs/top-final-5.rst`): its detailed route ended without violations after five passes once the grid's rail stacks were narrowed to two cuts, and sign-off finds nothing under routing or lvs, passes drc on the windows that it draws, and passes 26 checks in its run of every check but drc. The top is not signed off, since its timing misses: setup at SS on the phase path's shared sum, whose cells the placement spread over three strips, and hold at every corner from the input bank, whose registers, the latest group on placement estimates, arrive 40 ps before the clk mean once routed. Slack, clocks and electrical stand open in `signoff/pending` with their figures. An ECO stage that balances the clock groups on the extracted layout, followed by hold repair, closed hold and brought the port registers within 39 ps of the mean, but its routing left 14 violations in one spot of the south strip, so the final database was finished from the clean route without it.
+The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5, repeated on the current RTL with the same result). The top is routed clean and streamed (run top-final-6, `runs/top-final-6.rst`), after the phase path's sums were given shorter stages (RTL 3996da0): its global route met the flow's gate and its detailed route ended without violations after eight passes. The top is not signed off. Setup misses by 78.0 ps at SS on the phase path's crossings from the south strip to the middle channel, and hold by 116.9 ps at FF from the input bank to the trunk registers of partitions 0 and 1, whose clock branch runs 126 um on M4 behind a wire buffer of the tree's own repair and arrives about 150 ps late once routed. The ECO stages on the extracted layout closed hold and brought the port registers within 27.4 ps of the mean, but their routing left 20 violations where a column channel meets the middle channel, so the final database was finished from the clean route without them. Slack, clocks, electrical and the RTL comparison stand open in `signoff/pending` with their figures.
 
 ## Layout of the repository
 
@@ -57,6 +57,6 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 | `make top-final top-views` | the top to GDS, with its hand-off views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
 
-`make signoff` stops at the top's global route, whose setup (−132.6 ps at SS) misses the gate of 5% of the period that the flow sets before the detailed route. top-final-5 was routed past it, and its GDS and views were made with `make top-final top-views TOP_GRT_SETUP_GATE_PS=150 TOP_ROUTE_END_ITER=9`, as its record says. The ECO stages on the extracted layout run with `make top-eco`, and the finish takes them with `TOP_FINISH_FROM=5_8_eco_route` once their routing is clean.
+`make signoff` runs through to GDS on both levels: top-final-6's global route met the gate of 5% of the period that the flow sets before the detailed route (+0.3 ps at SS). The top's GDS and views were made with `make top-final top-views TOP_ROUTE_END_ITER=9`, as its record says. The ECO stages on the extracted layout run with `make top-eco`, and the finish takes them with `TOP_FINISH_FROM=5_8_eco_route` once their routing is clean.
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count so that runs repeat exactly.
