@@ -359,32 +359,43 @@ $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_2_route.stamp
 	  $(TOP_CORNERS))
 	@grep -E "^(router|antenna|unrouted|wire_length_um)" $(TOP_DIR)/reports/5_2_route_summary.txt
 
-# on the extracted layout: the clk groups balanced again, then repair, one
-# mode a session (setup and hold in the functional mode, hold in the
-# others), then one session routes the nets of every cell that they added or
-# resized
+# on the extracted layout: long clock branches split, the clk groups
+# balanced again, then repair, one mode a session (setup and hold in the
+# functional mode, hold in the others), then one session routes the nets of
+# every cell that they added or resized
 TOP_ECO_PADDING_SITES := 1
+# a tree cell's input slew at the slow corner above which its branch is split
+# (top-final-6: 483, 436 and 220 ps on one misplaced branch, 161 ps at most
+# elsewhere)
+TOP_ECO_TREE_SLEW_PS := 200
+# SLVT from the ECO stages on, for the setup repair, as in the partition
+TOP_REPAIR_VIEWS = TOP_REPAIR_LIBS="$(PART_REPAIR_LIBS)" TOP_REPAIR_FAST_LIBS="$(subst _SS_,_FF_,$(PART_REPAIR_LIBS))" \
+  TOP_REPAIR_LEFS="$(PART_REPAIR_LEFS)"
 TOP_ECO_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) \
   TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \
-  TOP_ECO_PADDING_SITES=$(TOP_ECO_PADDING_SITES)
-TOP_ECO_FROM_5_3_eco_clock := 5_2_route
-TOP_ECO_FROM_5_4_eco_func := 5_3_eco_clock
-TOP_ECO_FROM_5_5_eco_shift := 5_4_eco_func
-TOP_ECO_FROM_5_6_eco_capture := 5_5_eco_shift
-TOP_ECO_FROM_5_7_eco_mbist := 5_6_eco_capture
-TOP_ECO_FROM_5_8_eco_route := 5_7_eco_mbist
-TOP_ECO_STAGES := 5_3_eco_clock 5_4_eco_func 5_5_eco_shift 5_6_eco_capture 5_7_eco_mbist 5_8_eco_route
-TOP_FINISH_FROM := 5_2_route
-# a cap on the ECO route's passes, as for the detailed route; a capped
-# session that ends with violations leaves 5_8_eco_route_failed, which
-# TOP_ECO_FROM_5_8_eco_route=5_8_eco_route_failed takes up again as it stands
-TOP_ECO_ROUTE_END_ITER ?= 4
+  TOP_ECO_PADDING_SITES=$(TOP_ECO_PADDING_SITES) TOP_ECO_TREE_SLEW_PS=$(TOP_ECO_TREE_SLEW_PS) $(TOP_REPAIR_VIEWS)
+TOP_ECO_FROM_5_3_eco_tree := 5_2_route
+TOP_ECO_FROM_5_4_eco_clock := 5_3_eco_tree
+TOP_ECO_FROM_5_5_eco_func := 5_4_eco_clock
+TOP_ECO_FROM_5_6_eco_shift := 5_5_eco_func
+TOP_ECO_FROM_5_7_eco_capture := 5_6_eco_shift
+TOP_ECO_FROM_5_8_eco_mbist := 5_7_eco_capture
+TOP_ECO_FROM_5_9_eco_route := 5_8_eco_mbist
+TOP_ECO_STAGES := 5_3_eco_tree 5_4_eco_clock 5_5_eco_func 5_6_eco_shift 5_7_eco_capture 5_8_eco_mbist \
+  5_9_eco_route
+TOP_FINISH_FROM := 5_9_eco_route
+# a cap on the routing sessions' passes, as for the detailed route; empty
+# leaves the router its own count. A capped session that ends with
+# violations leaves STAGE_failed, which TOP_ECO_FROM_STAGE=STAGE_failed takes
+# up again as it stands
+TOP_ECO_ROUTE_END_ITER ?=
 
-top-eco: $(TOP_DIR)/5_8_eco_route.odb
+top-eco: $(TOP_DIR)/5_9_eco_route.odb
 .PHONY: top-eco
 
-top_eco_step = $(if $(filter 5_8_eco_route,$(1)),route,$(if $(filter 5_3_eco_clock,$(1)),clock,repair))
+top_eco_step = $(strip $(if $(filter 5_9_eco_route,$(1)),route,$(if $(filter 5_3_eco_tree,$(1)),tree,\
+  $(if $(filter 5_4_eco_clock,$(1)),clock,repair))))
 
 # stage: its stamp, from the stage before it, and its database
 define top_eco_stage
@@ -392,10 +403,10 @@ $(TOP_DIR)/stamps/$(1).stamp: $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
   $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS) \
-  $(if $(filter 5_8_eco_route,$(1)),TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
+  $(if $(filter 5_3_eco_tree 5_9_eco_route,$(1)),TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp
-	$(if $(filter 5_8_eco_route,$(1)),,$$(call top_openroad,flow/top_eco.tcl,$(1)_extract,\
+	$(if $(filter 5_9_eco_route,$(1)),,$$(call top_openroad,flow/top_eco.tcl,$(1)_extract,\
 	  MODE=$(lastword $(subst _, ,$(1))) TOP_ECO_STEP=extract TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
 	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS)))
 	$$(call top_openroad,flow/top_eco.tcl,$(1),MODE=$(lastword $(subst _, ,$(1))) \
@@ -408,9 +419,10 @@ $(foreach stage,$(TOP_ECO_STAGES),$(eval $(call top_eco_stage,$(stage))))
 # finish: fill, final database, netlist, parasitics and GDS
 TOP_FILL_CELLS := $(foreach tag,$(TOP_VT_TAG),\
   $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(tag)))
-TOP_CELL_GDS := $(foreach tag,$(TOP_VT_TAG),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+TOP_CELL_GDS := $(foreach tag,$(TOP_VT_TAG) $(patsubst %VT,%,$(PART_REPAIR_VT)),\
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 TOP_FINISH_SETTINGS = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_ROUTE_SDC=$(TOP_ROUTE_SDC) \
-  TOP_KEEPOUT_UM=$(TOP_KEEPOUT_UM) TOP_FINISH_FROM=$(TOP_FINISH_FROM)
+  TOP_KEEPOUT_UM=$(TOP_KEEPOUT_UM) TOP_FINISH_FROM=$(TOP_FINISH_FROM) $(TOP_REPAIR_VIEWS)
 
 top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/6_final.png $(TOP_DIR)/reports/6_keepout.txt \
            $(TOP_DIR)/reports/6_timing_summary.txt
@@ -432,10 +444,11 @@ TOP_TIMING_STAMPS := $(foreach mode,$(TOP_MODES),$(TOP_DIR)/stamps/6_timing_$(mo
 $(TOP_TIMING_STAMPS): $(TOP_DIR)/final.odb
 $(TOP_TIMING_STAMPS): STAGE_INPUTS = flow/top_mode_timing.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
   $(TOP_DIR)/final.odb $(TOP_DIR)/final.spef
-$(TOP_TIMING_STAMPS): STAGE_SETTINGS = $(TOP_CORNERS)
+$(TOP_TIMING_STAMPS): STAGE_SETTINGS = $(TOP_CORNERS) $(TOP_REPAIR_VIEWS)
 
 $(TOP_DIR)/reports/6_timing_%.txt: $(TOP_DIR)/stamps/6_timing_%.stamp
-	$(call top_openroad,flow/top_mode_timing.tcl,6_timing_$*,MODE=$* TOP_TIMING_STAGE=final $(TOP_CORNERS))
+	$(call top_openroad,flow/top_mode_timing.tcl,6_timing_$*,MODE=$* TOP_TIMING_STAGE=final $(TOP_CORNERS) \
+	  $(TOP_REPAIR_VIEWS))
 
 $(TOP_DIR)/reports/6_timing_summary.txt: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/6_timing_$(mode).txt)
 	@for mode in $(TOP_MODES); do sed -n '1,9p' $(TOP_DIR)/reports/6_timing_$$mode.txt; done >$@
@@ -445,7 +458,7 @@ $(TOP_DIR)/reports/6_timing_summary.txt: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/
 # file is written there with paths relative to it
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PART_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(TOP_PART_LEF) --reference-dir $(TOP_DIR)
+	  --lef-files $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PART_REPAIR_LEFS) $(TOP_PART_LEF) --reference-dir $(TOP_DIR)
 
 $(TOP_DIR)/stamps/6_gds.stamp: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt
 $(TOP_DIR)/stamps/6_gds.stamp: STAGE_INPUTS = $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt \
@@ -488,10 +501,10 @@ $(TOP_DIR)/reports/6_final.png: $(TOP_DIR)/stamps/6_image.stamp
 TOP_VIEWS := $(TOP_DIR)/views
 TOP_VIEW_CORNERS := slow typical fast
 TOP_VIEW_SDC := $(TOP_PLACE_SDC)
-top_view_libs = $(subst _SS_,_$(1)_,$(TOP_SEQ_LIBS) $(TOP_LIBS))
-TOP_VIEW_LIBS_slow = $(TOP_SEQ_LIBS) $(TOP_LIBS) $(TOP_PART_LIB)
+top_view_libs = $(subst _SS_,_$(1)_,$(TOP_SEQ_LIBS) $(TOP_LIBS) $(PART_REPAIR_LIBS))
+TOP_VIEW_LIBS_slow = $(call top_view_libs,SS) $(TOP_PART_LIB)
 TOP_VIEW_LIBS_typical = $(call top_view_libs,TT) $(TOP_PART_TYPICAL_LIB)
-TOP_VIEW_LIBS_fast = $(TOP_FAST_LIBS) $(TOP_PART_FAST_LIB)
+TOP_VIEW_LIBS_fast = $(call top_view_libs,FF) $(TOP_PART_FAST_LIB)
 TOP_VIEW_STAMPS := $(foreach view,lef $(TOP_VIEW_CORNERS),$(TOP_VIEWS)/stamps/$(view).stamp)
 
 top-views: $(TOP_VIEWS)/$(TOP).lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).lib) \

@@ -13,6 +13,11 @@ rename read_liberty_any read_liberty
 foreach lib [concat $::env(TOP_FAST_LIBS) $::env(TOP_PART_FAST_LIB)] {
   read_liberty -corner fast $lib
 }
+if {$repair_vt} {
+  foreach lib $::env(TOP_REPAIR_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
 
 # the partition's clock insertion at each corner, as its timing view gives it
 # (the latest of its registers, rising edge)

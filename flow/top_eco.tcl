@@ -22,11 +22,10 @@ proc changed_cells {} {
   return $found
 }
 
-# routing: the nets of every changed cell lose their wires and are routed
-# again along the guides that each repair session left
-if {$step eq "route"} {
-  set mode func
-  read_mode_sdc flow/sdc/${top}_func.sdc
+# the nets of every changed cell lose their wires and are routed again along
+# the guides that the repair sessions left
+proc route_changed {stage from} {
+  global reports
   set changed [changed_cells]
   set nets {}
   foreach inst $changed {
@@ -39,7 +38,7 @@ if {$step eq "route"} {
   }
   # a failed routing session's database is taken up again as it stands, so
   # that the router goes on from its last pass rather than from the start
-  if {![string match *_failed $::env(TOP_ECO_FROM)]} {
+  if {![string match *_failed $from]} {
     foreach net [dict keys $nets] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -57,17 +56,25 @@ if {$step eq "route"} {
     detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$passes
     set violations [drt::detailed_route_num_drvs]
     if {$violations > 0} {
-      write_db $out/${stage}_failed.odb
+      write_db $::out/${stage}_failed.odb
       error "the repair's routing leaves $violations router violations"
     }
   }
   foreach inst $changed {
     odb::dbProperty_destroy [odb::dbBoolProperty_find $inst eco_changed]
   }
+  return [list [llength $changed] [dict size $nets]]
+}
+
+# routing session
+if {$step eq "route"} {
+  set mode func
+  read_mode_sdc flow/sdc/${top}_func.sdc
+  lassign [route_changed $stage $::env(TOP_ECO_FROM)] cells nets
   save_stage $stage
   set file [open $reports/${stage}_summary.txt w]
-  puts $file "cells_changed [llength $changed]"
-  puts $file "nets_rerouted [dict size $nets]"
+  puts $file "cells_changed $cells"
+  puts $file "nets_rerouted $nets"
   close $file
   exit
 }
@@ -78,6 +85,123 @@ if {$step eq "route"} {
 if {$step eq "extract"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/${stage}.spef
+  exit
+}
+
+# long clock branches on the extracted layout
+# in run top-final-6 a branch buffer of the south strip's tree stood in the
+# central column channel, toward a clock gate that the tree builder had moved
+# to the middle channel, and its three loads saw 220 to 483 ps of slew at the
+# slow corner once routed, so that the trunk input registers behind it came
+# about 150 ps late. A tree cell whose input is over the limit gets a
+# repeater halfway from its driver, outside the partitions, and the session
+# routes the changed nets itself, so that the clock stage after it extracts
+# them
+if {$step eq "tree"} {
+  set mode func
+  read_mode_sdc flow/sdc/${top}_func.sdc
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/${stage}.spef
+  }
+
+  proc input_slew_ps {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set vertex [lindex [$pin vertices] 0]
+    return [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+  }
+
+  # a point inside a partition's outline moves out across its nearest edge
+  set margin [dbu 2.0]
+  proc free_point {x y} {
+    global block margin
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {$x <= [$box xMin] - $margin || $x >= [$box xMax] + $margin ||
+          $y <= [$box yMin] - $margin || $y >= [$box yMax] + $margin} {
+        continue
+      }
+      set moves [list \
+        [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+        [list [expr {[$box xMax] + $margin - $x}] [expr {[$box xMax] + $margin}] $y] \
+        [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+        [list [expr {[$box yMax] + $margin - $y}] $x [expr {[$box yMax] + $margin}]]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+    return [list $x $y]
+  }
+
+  set repeater_master [[ord::get_db] findMaster [lindex $::env(TOP_CTS_BUFFERS) end]]
+  set long {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      if {![string match ICG* [$master getName]] && ![regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        continue
+      }
+      set slew [input_slew_ps $iterm]
+      if {$slew > $::env(TOP_ECO_TREE_SLEW_PS)} {
+        lappend long [list $iterm $slew]
+      }
+    }
+  }
+
+  set file [open $reports/${stage}_repeaters.txt w]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  set index 0
+  foreach item $long {
+    lassign $item iterm slew
+    set net [$iterm getNet]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] driver_x driver_y
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    lassign [free_point [expr {($driver_x + $sink_x) / 2}] [expr {($driver_y + $sink_y) / 2}]] x y
+    set repeater [odb::dbInst_create $block $repeater_master clkbuf_eco_tree_$index]
+    set output [odb::dbNet_create $block clknet_eco_tree_$index]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    odb::dbBoolProperty_create $repeater eco_changed 1
+    puts $file [format "%s/%s slew %.1f ps, net %s from %s, repeater at %.2f %.2f" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew [$net getName] [$driver getName] [um $x] [um $y]]
+    incr index
+  }
+  close $file
+
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  global_route -end_incremental
+  global_connect
+  lassign [route_changed $stage $::env(TOP_ECO_FROM)] cells nets
+  save_stage $stage
+
+  set file [open $reports/${stage}_summary.txt w]
+  puts $file "long_inputs [llength $long]"
+  puts $file "repeaters $index"
+  puts $file "nets_rerouted $nets"
+  close $file
   exit
 }
 
@@ -349,8 +473,16 @@ if {$setup_miss || $hold_miss || $slew_miss} {
   if {$slew_miss} {
     repair_design
   }
+  # SLVT for the setup repair alone, as in the partition's repair after its
+  # tree
   if {$setup_miss} {
+    if {$repair_vt} {
+      unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    }
     repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    if {$repair_vt} {
+      set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    }
   }
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal
@@ -363,8 +495,20 @@ if {$setup_miss || $hold_miss || $slew_miss} {
     }
   }
 
+  # a swap of threshold alone keeps the cell's outline and pins, so the cell
+  # stays locked and its wires stay
   set moved {}
+  set swapped 0
   foreach inst [$block getInsts] {
+    if {[dict exists $masters $inst] && [dict get $masters $inst] ne [$inst getMaster] &&
+        [odb::dbBoolProperty_find $inst eco_changed] eq "NULL"} {
+      set old_name [regsub {_ASAP7_75t_(L|R|SL)$} [[dict get $masters $inst] getName] ""]
+      set new_name [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
+      if {$old_name eq $new_name} {
+        incr swapped
+        continue
+      }
+    }
     if {![dict exists $masters $inst] || [dict get $masters $inst] ne [$inst getMaster]} {
       if {[odb::dbBoolProperty_find $inst eco_changed] eq "NULL"} {
         odb::dbBoolProperty_create $inst eco_changed 1
@@ -406,5 +550,8 @@ dict for {key value} [slacks] {
   puts $file [format "after_%s_ps %.1f" $key $value]
 }
 puts $file "cells_added [expr {[llength [$block getInsts]] - $cells_before}]"
+if {[info exists swapped]} {
+  puts $file "threshold_swaps $swapped"
+}
 puts $file "cells_changed [llength [changed_cells]]"
 close $file

@@ -8,6 +8,14 @@ foreach lib [concat $::env(TOP_SEQ_LIBS) $::env(TOP_LIBS) $::env(TOP_PART_LIB)] 
   read_liberty $lib
 }
 
+# SLVT, given to the ECO stages and every stage after them
+set repair_vt [info exists ::env(TOP_REPAIR_LIBS)]
+if {$repair_vt} {
+  foreach lib $::env(TOP_REPAIR_LIBS) {
+    read_liberty $lib
+  }
+}
+
 proc design_settings {} {
   source $::platform/setRC.tcl
   # the kit gives M8 and M9 no resistance, which stops the grid analysis
@@ -17,10 +25,22 @@ proc design_settings {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
   # no flop without a scan twin, and the kit's own bars
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}]
+  # SLVT only where a repair asks for it
+  if {$::repair_vt} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  }
 }
 
 proc open_stage {name} {
   read_db $::out/$name.odb
+  # the SLVT cells join the database in its first ECO stage
+  if {$::repair_vt} {
+    foreach lef $::env(TOP_REPAIR_LEFS) {
+      if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+        read_lef $lef
+      }
+    }
+  }
   design_settings
   # signals stay below M8, which with M9 carries the supply mesh
   set_routing_layers -signal M2-M7 -clock M2-M7
