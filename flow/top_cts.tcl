@@ -29,6 +29,37 @@ foreach iterm $part_pins {
   $iterm disconnect
 }
 
+# clock gates
+# the tree builder moves each clock gate to the middle of its registers, after
+# its strip has been chosen here by its place: in top-final-6 it took one from
+# the south strip to the middle channel, 106 um, and the south strip's tree
+# then fed it over a branch of 140 um (483 ps of slew once routed), so the
+# gates go to their registers first
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set x_sum 0
+  set y_sum 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+    $inst setPlacementStatus PLACED
+    incr gates_moved
+  }
+}
+detailed_placement
+puts "clock gates: $gates_moved moved to their registers"
+
 # regions
 # the top's registers stand in strips around the partitions, which a single
 # H-tree spans with branches 110 um long over a partition row (top-final-3:
