@@ -176,21 +176,33 @@ module pni_phase #(
     end
   end
 
+  // The partition's pin register must take the lane update eleven edges
+  // after the counter starts the update frame, so that beat 64m is the first
+  // to meet it at the imbalance stage. The register beside each partition is
+  // the eleventh.
+  localparam int LANE_APPLY_DELAY = 10;
+
+  logic [LANE_APPLY_DELAY-1:0] apply_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_pipe <= '0;
+    end else begin
+      apply_pipe <= {apply_pipe[LANE_APPLY_DELAY-2:0], apply_hit};
+    end
+  end
+
+  assign apply_lanes = apply_pipe[LANE_APPLY_DELAY-1];
+
   // lane multiples, one cycle behind the counter
   // They are taken one edge after the frame's first beat, because the lane
   // constants that use them are formed one stage later than the shared sum.
   // The products then still come from the NCO word that the update took.
-  logic               apply_late;
+  // The NCO multiples load on the first stage of the lane update pipe. A
+  // flop of their own for that edge would copy it, and synthesis would merge
+  // the two under one name.
   logic signed [40:0] delta_multiple [LANES];
   logic [31:0]        nco_multiple [LANES];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      apply_late <= 1'b0;
-    end else begin
-      apply_late <= apply_hit;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,31 +222,13 @@ module pni_phase #(
       for (int lane = 0; lane < LANES; lane++) begin
         nco_multiple[lane] <= '0;
       end
-    end else if (apply_late) begin
+    end else if (apply_pipe[0]) begin
       for (int lane = 0; lane < LANES; lane++) begin
         nco_multiple[lane] <= {nco_product_upper[lane] + 16'(nco_product_lower[lane][18:16]),
                                nco_product_lower[lane][15:0]};
       end
     end
   end
-
-  // The partition's pin register must take the lane update eleven edges
-  // after the counter starts the update frame, so that beat 64m is the first
-  // to meet it at the imbalance stage. The register beside each partition is
-  // the eleventh.
-  localparam int LANE_APPLY_DELAY = 10;
-
-  logic [LANE_APPLY_DELAY-1:0] apply_pipe;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      apply_pipe <= '0;
-    end else begin
-      apply_pipe <= {apply_pipe[LANE_APPLY_DELAY-2:0], apply_hit};
-    end
-  end
-
-  assign apply_lanes = apply_pipe[LANE_APPLY_DELAY-1];
 
   // interpolation and NCO per lane
   // The sum base + (ramp + delta_multiple)[40:9] + nco_phase + nco_multiple
