@@ -417,10 +417,12 @@ endef
 $(foreach stage,$(TOP_ECO_STAGES),$(eval $(call top_eco_stage,$(stage))))
 
 # finish: fill, final database, netlist, parasitics and GDS
-TOP_FILL_CELLS := $(foreach tag,$(TOP_VT_TAG),\
+# every threshold that the ECO may bring in, since the filler beside a cell
+# must be of its threshold
+TOP_ALL_VT_TAG := $(TOP_VT_TAG) $(patsubst %VT,%,$(PART_REPAIR_VT))
+TOP_FILL_CELLS := $(foreach tag,$(TOP_ALL_VT_TAG),\
   $(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(tag)))
-TOP_CELL_GDS := $(foreach tag,$(TOP_VT_TAG) $(patsubst %VT,%,$(PART_REPAIR_VT)),\
-  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+TOP_CELL_GDS := $(foreach tag,$(TOP_ALL_VT_TAG),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 TOP_FINISH_SETTINGS = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_ROUTE_SDC=$(TOP_ROUTE_SDC) \
   TOP_KEEPOUT_UM=$(TOP_KEEPOUT_UM) TOP_FINISH_FROM=$(TOP_FINISH_FROM) $(TOP_REPAIR_VIEWS)
 
