@@ -216,6 +216,7 @@ if {$step eq "tree"} {
 if {$step eq "clock"} {
   set mode func
   read_mode_sdc flow/sdc/${top}_func.sdc
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $out/${stage}.spef
   }
@@ -429,8 +430,12 @@ if {$mode eq "shift"} {
   set_case_analysis 0 $gates
 }
 
-# parasitics from the extraction session; nets that an earlier repair
-# session added have no wires yet and count their pins alone
+# parasitics from the extraction session
+# Nets without wires, from an earlier session or from this one's repair,
+# are estimated from placement. Counted by their pins alone in top-final-7,
+# a reset net split by the repair into BUFx2 stages read as met here and
+# came 98 ps short once routed.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/${stage}.spef
 }
