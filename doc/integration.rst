@@ -93,13 +93,13 @@ take the same 100 MHz scan clock. The chains invert.
      - run
    * - 0 to 3, the top's own
      - 1,077 to 1,078
-     - top-final-6
+     - top-final-8
    * - 4 + 4p + c, chain c of partition p
      - 687 to 688 in the partition, plus one exit flop in the top
-     - part-final-5, top-final-6
+     - part-final-5, top-final-8
 
 The lengths are traced on the final databases. The top's timing is not
-closed yet (run top-final-6), so its chains can still change with its next
+closed yet (run top-final-8), so its chains can still change with its next
 run.
 
 MBIST: load MBIST_START into the TAP instruction register with the core

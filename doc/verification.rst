@@ -249,10 +249,11 @@ Surviving mutants
 
 Sign-off's mutant check passes at both levels on the RTL of commit
 496c7ea (partition, run part-final-5), 2349d0a (top, runs top-final-2
-and top-final-3), ccf5c3c (top, run top-final-5) and 3996da0 (top, run
-top-final-6), with the survivors below. The top's runs left the four in
-``pni_engine``, ``pni_tap`` and ``pni_mbist_ctl`` (top-final-5 and
-top-final-6 each drew the same three of them), and the partition's run
+and top-final-3), ccf5c3c (top, run top-final-5), 3996da0 (top, run
+top-final-6) and 1444570 (top, run top-final-8), with the survivors below.
+The top's runs left the four in ``pni_engine``, ``pni_tap`` and
+``pni_mbist_ctl`` (top-final-5, top-final-6 and top-final-8 each drew the
+same three of them), and the partition's run
 the two in ``pni_part``. Each needs a better test rather than a change of the
 design. The mutants are drawn at random, so a run lists the ones it drew.
 

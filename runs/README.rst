@@ -194,6 +194,26 @@ reached.
      - 0
      - 0
      - 24,778 own cells, 71.5%
+   * - top-final-7
+     - pni_top
+     - 3996da0 (RTL), 0974182, from top-final-6's route
+     - GDS, ECO route clean after eight passes
+     - −97.9 (SS, extracted)
+     - −232.4
+     - −28.1 (SS)
+     - 0
+     - 0
+     - 25,316 own cells, 71.6%
+   * - top-final-8
+     - pni_top
+     - 1444570 (RTL), 0974182, on part-final-5's views
+     - GDS, ECO route clean after seven passes
+     - −65.1 (SS, extracted)
+     - −287.9
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 25,378 own cells, 71.6%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -287,6 +307,22 @@ hold, but their routing left 20 violations where the column channel
 between partitions 0 and 1 meets the middle channel, so the top was
 finished from the clean route again. Its record is ``top-final-6.rst``.
 
+top-final-7 takes top-final-6's route through the ECO stages with a new
+first stage that puts repeaters on clock tree cells whose input slew is
+over 200 ps, and with SLVT for the functional setup repair. The repeaters
+cut the clk skew after extraction from 229.7 to 104.4 ps and hold at FF
+from −116.9 to −24.9 ps, and the ECO route came out clean. Setup read
+−97.9 ps, because the sessions counted the nets that their repair added
+by their pins alone. Its record is ``top-final-7.rst``.
+
+top-final-8 rebuilds the top from synthesis on RTL 1444570, which removes
+the register copy that stopped sign-off's rtl check, with the clock gates
+moved to their registers before the tree's strips are chosen and the ECO
+sessions estimating new nets from placement. No tree cell needed a
+repeater, hold is met in every mode, the port registers lie within 35.5 ps
+of the mean and rtl passes; setup misses by 65.1 ps at SS on the phase
+path's crossings from the south strip. Its record is ``top-final-8.rst``.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
@@ -317,6 +353,12 @@ Records:
   clock branch on M4 after routing, the ECO route's violations at a
   crossing, and a second RTL step tried through global route and not
   kept.
+* ``top-final-7.rst``: the late clock branch traced to a clock gate that
+  the tree builder moved, repeaters on it in a first ECO stage, and new
+  nets counted by their pins alone in the repair sessions.
+* ``top-final-8.rst``: the rtl check's cause and its RTL fix, clock gates
+  moved before the strips are chosen, hold closed, and setup left on the
+  phase path's crossings.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is
