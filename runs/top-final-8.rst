@@ -245,7 +245,12 @@ The project's checks on the final databases, each run in this session:
        read as met on the partition's timing view (its clock-to-output arc
        for ``cfg_rsp_valid`` at FF is 163.5 ps, where the flat path takes
        150.6 ps); 42 of 48 items pass
-PROJECT_CHECKS_REST
+   * - MBIST through the TAP
+     - pass: 16 of 16 macros done, none failed (status 0x55555555)
+   * - MBIST power, drop at load
+     - pass: MBIST logic 8.905 mW (top) and 7.166 mW (partition); at 1.25
+       times the functional load (208.1 mW) the drops add to 1.65% on VDD
+       and 1.62% on VSS against 3%
 
 Not run in this session: the planted faults of the project's checks,
 whose scripts did not change.

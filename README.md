@@ -13,7 +13,7 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +14.0 ps (SS), hold +11.3 ps (FF), sign-off slack 72 of 72 items | part-final-5 (ee9c94a) |
-| core clock, top | 1.0 GHz, met in every mode | setup −65.1 ps (SS), hold +3.6 ps (FF) and met in every mode, on a clean route | top-final-8 (1444570) |
+| core clock, top | 1.0 GHz, met in every mode | setup −65.1 ps (SS); hold +3.1 ps, met in every mode and corner on the partition's views, −19.7 ps (FF) in flat timing | top-final-8 (1444570) |
 | I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off goals (top) |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
 | partition utilization | 52% at the final database | 50.90% | part-final-5 |
@@ -24,9 +24,9 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | cells in all | about 230,000 (estimate) | 311,866 in the final netlists (8 x 35,811 and the top's own 25,378) | part-final-5, top-final-8 |
 | scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,077 to 1,078 (0.09%), traced on the final databases | part-final-5, top-final-8 |
 | scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-8 |
-| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-6 |
+| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-8 |
 | static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 0.99%, VSS 0.98% | part-final-5, top-final-8 |
-| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.65%, VSS 2.15% | part-final-5, top-final-6 |
+| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.65%, VSS 1.62% | part-final-5, top-final-8 |
 | DRC and LVS | no class of error beyond a stock block's | partition passes both; top passes LVS, and DRC on the 250 of 1,250 windows that the check draws | part-final-5, top-final-8 |
 
 The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5, repeated on the current RTL with the same result). The top was rebuilt from synthesis in run top-final-8 (`runs/top-final-8.rst`) on RTL 1444570, which removes a register copy that had kept sign-off's rtl check from matching the netlist to the RTL. Its detailed route and the ECO's route are clean, hold and removal are met in every mode at SS, TT and FF, every clk port register lies within 50 ps of the mean, and rtl, drc, lvs and ir pass. The top is not signed off: setup misses by 65.1 ps at SS on the phase path's crossings from the south strip to the middle channel, 343 pins exceed the slew limit at SS, and flat timing across both levels finds a hold miss of 19.7 ps at FF on the partitions' outputs that the partition's timing view hides. These stand open in `signoff/pending` with their figures.
