@@ -181,7 +181,11 @@ more (``nothing fails under the pending row ...: remove the row``): rtl
 proved 15,733 of its 15,735 compare points and ran the other two
 (``u_axil.a_req_addr[0]`` and ``[1]``) over 20,000 random cycles, and
 every clk port register lies within 50 ps of the mean. The rows were
-removed, and a second full run gave SIGNOFF_SECOND_RUN.
+removed, and a second full run (45 minutes at 12 jobs) gave::
+
+  SIGNOFF OPEN pni_top (not signed off): 28 passed; open: slack, electrical
+
+with record 19 of 19 against the figures that the first run wrote.
 
 .. list-table::
    :header-rows: 1
