@@ -639,6 +639,7 @@ foreach net $trunk {
 }
 tap_at $part_tap
 set part_root [list [$entry_buffer findITerm A]]
+set step 0.0
 for {set round 0} {$round < 40} {incr round} {
   set current [means slow]
   puts "partition tree at [$part_tap getName], round $round: [rounded $current]"
@@ -646,12 +647,40 @@ for {set round 0} {$round < 40} {incr round} {
   if {$early <= $tolerance} {
     break
   }
-  for {set index 0} {$index < max(1, int($early / 30))} {incr index} {
+  set added [expr {max(1, int($early / 30))}]
+  for {set index 0} {$index < $added} {incr index} {
     set part_root [delay_stage $part_root]
     dict incr stages part
   }
+  set last_early $early
 }
-if {abs($early) > $tolerance} {
+
+# a delay stage is about 25 ps at SS, so the last one can pass the top's
+# mean by more than it was short; then it is taken out again, and the
+# partitions may stand up to half a stage beyond the tolerance
+if {$round > 0 && $added == 1 && -$early > $last_early} {
+  set step [expr {$last_early - $early}]
+  set buffer [[lindex $part_root 0] getInst]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set part_root {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend part_root $iterm
+    }
+  }
+  foreach iterm $part_root {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  dict incr stages part -1
+  set current [means slow]
+  set early [expr {[dict get $current clk] - [dict get $current part]}]
+  puts "partition tree, last stage taken out: [rounded $current]"
+}
+if {abs($early) > $tolerance + $step / 2} {
   error [format "the partitions' registers stand %.1f ps from the top's at the slow corner" $early]
 }
 detailed_placement
