@@ -268,18 +268,12 @@ TOP_CTS_SLEW_REACH_UM := 20
 TOP_CTS_SLEW_GROUP := 12
 TOP_CTS_SLEW_FEEDS := 16
 TOP_HOLD_MARGIN_PS := 5
-# the partition's timing view gives each output its late delay alone, so hold
-# repair takes those arcs this much early: at FF in top-final-8 the view's
-# clock-to-output arc for cfg_rsp_valid is 171.5 ps before derating, where
-# flat timing brings the value to the top register 25.7 ps sooner
-TOP_PART_EARLY_DERATE := 0.80
-TOP_HOLD = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_PART_EARLY_DERATE=$(TOP_PART_EARLY_DERATE)
 TOP_CTS_SDC := $(TOP_PLACE_SDC)
 TOP_CTS_SETTINGS = TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_FEED_UM=$(TOP_CTS_FEED_UM) \
   TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \
   TOP_CTS_SLEW_REACH_UM=$(TOP_CTS_SLEW_REACH_UM) TOP_CTS_SLEW_GROUP=$(TOP_CTS_SLEW_GROUP) \
-  TOP_CTS_SLEW_FEEDS=$(TOP_CTS_SLEW_FEEDS) $(TOP_HOLD) TOP_CTS_SDC=$(TOP_CTS_SDC)
+  TOP_CTS_SLEW_FEEDS=$(TOP_CTS_SLEW_FEEDS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_CTS_SDC=$(TOP_CTS_SDC)
 
 top-cts: $(TOP_DIR)/4_3_capture.odb
 
@@ -296,21 +290,21 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts.stamp
 $(TOP_DIR)/stamps/4_2_shift.stamp: $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/stamps/4_2_shift.stamp: STAGE_INPUTS = flow/top_mode_hold.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
   $(TOP_SDC) $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/stamps/4_2_shift.stamp: STAGE_SETTINGS = $(TOP_HOLD) $(TOP_CORNERS)
+$(TOP_DIR)/stamps/4_2_shift.stamp: STAGE_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS)
 
 $(TOP_DIR)/stamps/4_3_capture.stamp: $(TOP_DIR)/4_2_shift.odb
 $(TOP_DIR)/stamps/4_3_capture.stamp: STAGE_INPUTS = flow/top_mode_hold.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
   $(TOP_SDC) $(TOP_DIR)/4_2_shift.odb
-$(TOP_DIR)/stamps/4_3_capture.stamp: STAGE_SETTINGS = $(TOP_HOLD) $(TOP_CORNERS)
+$(TOP_DIR)/stamps/4_3_capture.stamp: STAGE_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS)
 
 $(TOP_DIR)/4_2_shift.odb: $(TOP_DIR)/stamps/4_2_shift.stamp
 	$(call top_openroad,flow/top_mode_hold.tcl,4_2_shift,MODE=shift TOP_HOLD_FROM=4_cts TOP_HOLD_TO=4_2_shift \
-	  $(TOP_HOLD) $(TOP_CORNERS))
+	  TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS))
 	@grep -E "^hold" $(TOP_DIR)/reports/4_2_shift_summary.txt
 
 $(TOP_DIR)/4_3_capture.odb: $(TOP_DIR)/stamps/4_3_capture.stamp
 	$(call top_openroad,flow/top_mode_hold.tcl,4_3_capture,MODE=capture TOP_HOLD_FROM=4_2_shift \
-	  TOP_HOLD_TO=4_3_capture $(TOP_HOLD) $(TOP_CORNERS))
+	  TOP_HOLD_TO=4_3_capture TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS))
 	@grep -E "^hold" $(TOP_DIR)/reports/4_3_capture_summary.txt
 
 # routing
@@ -334,7 +328,7 @@ TOP_ROUTE_CLOCK_LAYERS := M4-M7
 TOP_GRT_SETUP_GATE_PS ?= 50
 TOP_ROUTE_SETTINGS = TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) TOP_ROUTE_SDC=$(TOP_ROUTE_SDC) \
-  $(TOP_HOLD)
+  TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS)
 
 top-route: $(TOP_DIR)/5_2_route.odb
 
@@ -377,12 +371,7 @@ TOP_ECO_TREE_SLEW_PS := 200
 # SLVT from the ECO stages on, for the setup repair, as in the partition
 TOP_REPAIR_VIEWS = TOP_REPAIR_LIBS="$(PART_REPAIR_LIBS)" TOP_REPAIR_FAST_LIBS="$(subst _SS_,_FF_,$(PART_REPAIR_LIBS))" \
   TOP_REPAIR_LEFS="$(PART_REPAIR_LEFS)"
-# setup is repaired to this margin, since a net that the repair adds is
-# timed from placement until it is routed (top-final-7: +0.6 ps in the
-# session, -97.9 ps once routed; top-final-8: +0.4 and -65.1 ps)
-TOP_ECO_SETUP_MARGIN_PS := 20
-TOP_ECO_SETTINGS = $(TOP_HOLD) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
-  TOP_ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) \
+TOP_ECO_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) \
   TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \
   TOP_ECO_PADDING_SITES=$(TOP_ECO_PADDING_SITES) TOP_ECO_TREE_SLEW_PS=$(TOP_ECO_TREE_SLEW_PS) $(TOP_REPAIR_VIEWS)

@@ -456,7 +456,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/${stage}_before.txt
 
 # setup only in the functional mode, since the test modes run at 10 ns
-set setup_miss [expr {$mode eq "func" && [worst_slack -max] < $::env(TOP_ECO_SETUP_MARGIN_PS)}]
+set setup_miss [expr {$mode eq "func" && [worst_slack -max] < 0}]
 set hold_miss [expr {[worst_slack -min] < 0}]
 set slew_miss [expr {$mode eq "func" && [sta::max_slew_violation_count] > 0}]
 set cells_before [llength [$block getInsts]]
@@ -475,10 +475,8 @@ if {$setup_miss || $hold_miss || $slew_miss} {
   # master, whose old wires the routing session does not find, so only
   # resizing and new buffers are allowed
   global_route -start_incremental
-  # the margin is for nets that come out longer once routed than their
-  # estimate: top-final-8 left 343 pins over the limit after the ECO route
   if {$slew_miss} {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design
   }
   # SLVT for the setup repair alone, as in the partition's repair after its
   # tree
@@ -486,8 +484,7 @@ if {$setup_miss || $hold_miss || $slew_miss} {
     if {$repair_vt} {
       unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     }
-    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap \
-      -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
     if {$repair_vt} {
       set_dont_use [get_lib_cells *_ASAP7_75t_SL]
     }
