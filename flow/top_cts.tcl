@@ -658,8 +658,10 @@ for {set round 0} {$round < 40} {incr round} {
 # a delay stage is about 25 ps at SS, so the last one can pass the top's
 # mean by more than it was short; then it is taken out again, and the
 # partitions may stand up to half a stage beyond the tolerance
-if {$round > 0 && $added == 1 && -$early > $last_early} {
+if {$round > 0 && $added == 1} {
   set step [expr {$last_early - $early}]
+}
+if {$step > 0 && -$early > $last_early} {
   set buffer [[lindex $part_root 0] getInst]
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]

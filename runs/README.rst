@@ -214,6 +214,16 @@ reached.
      - 0
      - 0
      - 25,378 own cells, 71.6%
+   * - top-final-9
+     - pni_top
+     - e0cc399, on part-final-5's views
+     - detailed route clean; both ECO routes stopped on DRT-1231
+     - −96.7 (SS, extracted, before the ECO)
+     - not reported
+     - −69.9 (FF, extracted, before the ECO)
+     - 0
+     - 0 (detailed route)
+     - 25,500 own cells at the detailed route
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -323,6 +333,17 @@ repeater, hold is met in every mode, the port registers lie within 35.5 ps
 of the mean and rtl passes; setup misses by 65.1 ps at SS on the phase
 path's crossings from the south strip. Its record is ``top-final-8.rst``.
 
+top-final-9 rebuilds the top from placement with hold repair reading the
+partitions' arcs early (0.80 in place of 0.95), a setup margin of 20 ps
+and a slew margin of 10% in the ECO. The detailed route was clean after
+eight passes, but both ECO routes, with the setup margin and without it,
+stopped on DRT-1231 at a flip-flop's scan enable pin that four of the
+ECO's hold buffers crowd, so the run has no final database and commit
+918efab takes those settings out again. The record also traces the hold
+buffers on the phase path's setup paths to a clock branch that is mostly
+wire, and lists three placement and tree trials that were not kept. Its
+record is ``top-final-9.rst``.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
@@ -359,6 +380,9 @@ Records:
 * ``top-final-8.rst``: the rtl check's cause and its RTL fix, clock gates
   moved before the strips are chosen, hold closed, and setup left on the
   phase path's crossings.
+* ``top-final-9.rst``: early partition arcs for hold repair, the ECO
+  route's stop on DRT-1231, the clock branch that splits SS from FF in the
+  middle channel, and the phase path that the middle channel cannot hold.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is

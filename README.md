@@ -29,7 +29,7 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.65%, VSS 1.62% | part-final-5, top-final-8 |
 | DRC and LVS | no class of error beyond a stock block's | partition passes both; top passes LVS, and DRC on the 250 of 1,250 windows that the check draws | part-final-5, top-final-8 |
 
-The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5, repeated on the current RTL with the same result). The top was rebuilt from synthesis in run top-final-8 (`runs/top-final-8.rst`) on RTL 1444570, which removes a register copy that had kept sign-off's rtl check from matching the netlist to the RTL. Its detailed route and the ECO's route are clean, hold and removal are met in every mode at SS, TT and FF, every clk port register lies within 50 ps of the mean, and rtl, drc, lvs and ir pass. Sign-off's full run on it gives SIGNOFF OPEN (28 checks passed, slack and electrical open). The top is not signed off: setup misses by 65.1 ps at SS on the phase path's crossings from the south strip to the middle channel, 343 pins exceed the slew limit at SS, and flat timing across both levels finds a hold miss of 19.7 ps at FF on the partitions' outputs that the partition's timing view hides. These stand open in `signoff/pending` with their figures.
+The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5, repeated on the current RTL with the same result). The top was rebuilt from synthesis in run top-final-8 (`runs/top-final-8.rst`) on RTL 1444570, which removes a register copy that had kept sign-off's rtl check from matching the netlist to the RTL. Its detailed route and the ECO's route are clean, hold and removal are met in every mode at SS, TT and FF, every clk port register lies within 50 ps of the mean, and rtl, drc, lvs and ir pass. Sign-off's full run on it gives SIGNOFF OPEN (28 checks passed, slack and electrical open). The top is not signed off: setup misses by 65.1 ps at SS on the phase path's crossings from the south strip to the middle channel, 343 pins exceed the slew limit at SS, and flat timing across both levels finds a hold miss of 19.7 ps at FF on the partitions' outputs that the partition's timing view hides. These stand open in `signoff/pending` with their figures. A rebuild from placement with hold repair reading the partitions' arcs early (run top-final-9, `runs/top-final-9.rst`) routed clean, but its ECO route stopped on a router error (DRT-1231) at a pin that the ECO's hold buffers crowd, so top-final-8 remains the top's final database and the flow is back to the one that built it.
 
 ## Layout of the repository
 
