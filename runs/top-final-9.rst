@@ -135,7 +135,9 @@ taken out again, and the ECO was run a second time from the same route.
 Its functional session added 553 cells where the first had added 552, the
 same four buffers stood in the same places, and its routing session
 stopped on the same pin in its second pass, after 5,110 violations in the
-first.
+first. Pin access run alone on the ECO's database gives that pin one access
+point and leaves none of the 78,613 cell pins without one, so the router
+loses the access point during its search and repair passes.
 
 Hold buffers on the phase path's setup paths
 --------------------------------------------
