@@ -268,12 +268,18 @@ TOP_CTS_SLEW_REACH_UM := 20
 TOP_CTS_SLEW_GROUP := 12
 TOP_CTS_SLEW_FEEDS := 16
 TOP_HOLD_MARGIN_PS := 5
+# the partition's timing view gives each output its late delay alone, so hold
+# repair takes those arcs this much early: at FF in top-final-8 the view's
+# clock-to-output arc for cfg_rsp_valid is 171.5 ps before derating, where
+# flat timing brings the value to the top register 25.7 ps sooner
+TOP_PART_EARLY_DERATE := 0.80
+TOP_HOLD = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_PART_EARLY_DERATE=$(TOP_PART_EARLY_DERATE)
 TOP_CTS_SDC := $(TOP_PLACE_SDC)
 TOP_CTS_SETTINGS = TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_FEED_UM=$(TOP_CTS_FEED_UM) \
   TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \
   TOP_CTS_SLEW_REACH_UM=$(TOP_CTS_SLEW_REACH_UM) TOP_CTS_SLEW_GROUP=$(TOP_CTS_SLEW_GROUP) \
-  TOP_CTS_SLEW_FEEDS=$(TOP_CTS_SLEW_FEEDS) TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_CTS_SDC=$(TOP_CTS_SDC)
+  TOP_CTS_SLEW_FEEDS=$(TOP_CTS_SLEW_FEEDS) $(TOP_HOLD) TOP_CTS_SDC=$(TOP_CTS_SDC)
 
 top-cts: $(TOP_DIR)/4_3_capture.odb
 
@@ -290,21 +296,21 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/4_cts.stamp
 $(TOP_DIR)/stamps/4_2_shift.stamp: $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/stamps/4_2_shift.stamp: STAGE_INPUTS = flow/top_mode_hold.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
   $(TOP_SDC) $(TOP_DIR)/4_cts.odb
-$(TOP_DIR)/stamps/4_2_shift.stamp: STAGE_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS)
+$(TOP_DIR)/stamps/4_2_shift.stamp: STAGE_SETTINGS = $(TOP_HOLD) $(TOP_CORNERS)
 
 $(TOP_DIR)/stamps/4_3_capture.stamp: $(TOP_DIR)/4_2_shift.odb
 $(TOP_DIR)/stamps/4_3_capture.stamp: STAGE_INPUTS = flow/top_mode_hold.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
   $(TOP_SDC) $(TOP_DIR)/4_2_shift.odb
-$(TOP_DIR)/stamps/4_3_capture.stamp: STAGE_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS)
+$(TOP_DIR)/stamps/4_3_capture.stamp: STAGE_SETTINGS = $(TOP_HOLD) $(TOP_CORNERS)
 
 $(TOP_DIR)/4_2_shift.odb: $(TOP_DIR)/stamps/4_2_shift.stamp
 	$(call top_openroad,flow/top_mode_hold.tcl,4_2_shift,MODE=shift TOP_HOLD_FROM=4_cts TOP_HOLD_TO=4_2_shift \
-	  TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS))
+	  $(TOP_HOLD) $(TOP_CORNERS))
 	@grep -E "^hold" $(TOP_DIR)/reports/4_2_shift_summary.txt
 
 $(TOP_DIR)/4_3_capture.odb: $(TOP_DIR)/stamps/4_3_capture.stamp
 	$(call top_openroad,flow/top_mode_hold.tcl,4_3_capture,MODE=capture TOP_HOLD_FROM=4_2_shift \
-	  TOP_HOLD_TO=4_3_capture TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) $(TOP_CORNERS))
+	  TOP_HOLD_TO=4_3_capture $(TOP_HOLD) $(TOP_CORNERS))
 	@grep -E "^hold" $(TOP_DIR)/reports/4_3_capture_summary.txt
 
 # routing
@@ -328,7 +334,7 @@ TOP_ROUTE_CLOCK_LAYERS := M4-M7
 TOP_GRT_SETUP_GATE_PS ?= 50
 TOP_ROUTE_SETTINGS = TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) TOP_ROUTE_SDC=$(TOP_ROUTE_SDC) \
-  TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS)
+  $(TOP_HOLD)
 
 top-route: $(TOP_DIR)/5_2_route.odb
 
@@ -371,10 +377,22 @@ TOP_ECO_TREE_SLEW_PS := 200
 # SLVT from the ECO stages on, for the setup repair, as in the partition
 TOP_REPAIR_VIEWS = TOP_REPAIR_LIBS="$(PART_REPAIR_LIBS)" TOP_REPAIR_FAST_LIBS="$(subst _SS_,_FF_,$(PART_REPAIR_LIBS))" \
   TOP_REPAIR_LEFS="$(PART_REPAIR_LEFS)"
-TOP_ECO_SETTINGS = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
+# setup is repaired to this margin, since a net that the repair adds is
+# timed from placement until it is routed (top-final-7: +0.6 ps in the
+# session, -97.9 ps once routed; top-final-8: +0.4 and -65.1 ps)
+TOP_ECO_SETUP_MARGIN_PS := 20
+# the signal nets of unchanged cells within this distance of a changed cell
+# are routed again with the changed nets
+TOP_ECO_NEIGHBOUR_UM := 0.27
+TOP_ECO_SETTINGS = $(TOP_HOLD) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
+  TOP_ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) TOP_ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) \
   TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \
   TOP_ECO_PADDING_SITES=$(TOP_ECO_PADDING_SITES) TOP_ECO_TREE_SLEW_PS=$(TOP_ECO_TREE_SLEW_PS) $(TOP_REPAIR_VIEWS)
+
+# Two rounds: the second repairs the first round's route as extracted, since
+# a net that the first adds is timed from placement until it is routed
+# (top-final-8: +0.4 ps in the session, -65.1 ps once routed).
 TOP_ECO_FROM_5_3_eco_tree := 5_2_route
 TOP_ECO_FROM_5_4_eco_clock := 5_3_eco_tree
 TOP_ECO_FROM_5_5_eco_func := 5_4_eco_clock
@@ -382,20 +400,44 @@ TOP_ECO_FROM_5_6_eco_shift := 5_5_eco_func
 TOP_ECO_FROM_5_7_eco_capture := 5_6_eco_shift
 TOP_ECO_FROM_5_8_eco_mbist := 5_7_eco_capture
 TOP_ECO_FROM_5_9_eco_route := 5_8_eco_mbist
+TOP_ECO_FROM_5_10_eco2_func := 5_9_eco_route
+TOP_ECO_FROM_5_11_eco2_shift := 5_10_eco2_func
+TOP_ECO_FROM_5_12_eco2_capture := 5_11_eco2_shift
+TOP_ECO_FROM_5_13_eco2_mbist := 5_12_eco2_capture
+TOP_ECO_FROM_5_14_eco2_route := 5_13_eco2_mbist
 TOP_ECO_STAGES := 5_3_eco_tree 5_4_eco_clock 5_5_eco_func 5_6_eco_shift 5_7_eco_capture 5_8_eco_mbist \
-  5_9_eco_route
-TOP_FINISH_FROM := 5_9_eco_route
+  5_9_eco_route 5_10_eco2_func 5_11_eco2_shift 5_12_eco2_capture 5_13_eco2_mbist 5_14_eco2_route
+TOP_ECO_ROUTES := 5_9_eco_route 5_14_eco2_route
+TOP_FINISH_FROM := 5_14_eco2_route
 # a cap on the routing sessions' passes, as for the detailed route; empty
 # leaves the router its own count. A capped session that ends with
 # violations leaves STAGE_failed, which TOP_ECO_FROM_STAGE=STAGE_failed takes
 # up again as it stands
 TOP_ECO_ROUTE_END_ITER ?=
+# a routing session that stops on a pin without an access point (DRT-1231)
+# is run again with that pin's net unrouted as well, this many times in all
+TOP_ECO_ROUTE_ATTEMPTS := 3
 
-top-eco: $(TOP_DIR)/5_9_eco_route.odb
+top-eco: $(TOP_DIR)/$(TOP_FINISH_FROM).odb
 .PHONY: top-eco
 
-top_eco_step = $(strip $(if $(filter 5_9_eco_route,$(1)),route,$(if $(filter 5_3_eco_tree,$(1)),tree,\
+top_eco_step = $(strip $(if $(filter $(TOP_ECO_ROUTES),$(1)),route,$(if $(filter 5_3_eco_tree,$(1)),tree,\
   $(if $(filter 5_4_eco_clock,$(1)),clock,repair))))
+
+# openroad STAGE SETTINGS: a routing session, attempted again while each
+# attempt names a new pin without an access point
+define top_eco_route
+rm -f $(TOP_DIR)/reports/$(1)_no_access.txt; \
+for attempt in $$(seq $(TOP_ECO_ROUTE_ATTEMPTS)); do \
+  $(TOP_ENV) $(2) $(TOP_OPENROAD) flow/top_eco.tcl >$(TOP_DIR)/logs/$(1).log 2>&1 && exit 0; \
+  cp $(TOP_DIR)/logs/$(1).log $(TOP_DIR)/logs/$(1)_attempt$$attempt.log; \
+  pins=$$(grep -o 'DRT-1231\] Pin [^ ]*' $(TOP_DIR)/logs/$(1).log | cut -d' ' -f3); \
+  if [ -z "$$pins" ]; then tail -n 30 $(TOP_DIR)/logs/$(1).log; exit 1; fi; \
+  echo "$(1): attempt $$attempt stopped on DRT-1231 at $$pins"; \
+  echo "$$pins" >>$(TOP_DIR)/reports/$(1)_no_access.txt; \
+done; \
+tail -n 30 $(TOP_DIR)/logs/$(1).log; exit 1
+endef
 
 # stage: its stamp, from the stage before it, and its database
 define top_eco_stage
@@ -403,15 +445,20 @@ $(TOP_DIR)/stamps/$(1).stamp: $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
   $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS) \
-  $(if $(filter 5_3_eco_tree 5_9_eco_route,$(1)),TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
+  $(if $(filter 5_3_eco_tree $(TOP_ECO_ROUTES),$(1)),TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp
-	$(if $(filter 5_9_eco_route,$(1)),,$$(call top_openroad,flow/top_eco.tcl,$(1)_extract,\
+ifneq ($(filter $(TOP_ECO_ROUTES),$(1)),)
+	@$$(call top_eco_route,$(1),TOP_ECO_STEP=route TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) TOP_ECO_TO=$(1) \
+	  $(TOP_ECO_SETTINGS) $(TOP_CORNERS) TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
+else
+	$$(call top_openroad,flow/top_eco.tcl,$(1)_extract,\
 	  MODE=$(lastword $(subst _, ,$(1))) TOP_ECO_STEP=extract TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
-	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS)))
+	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS))
 	$$(call top_openroad,flow/top_eco.tcl,$(1),MODE=$(lastword $(subst _, ,$(1))) \
 	  TOP_ECO_STEP=$(call top_eco_step,$(1)) TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
 	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS) TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
+endif
 	@cat $(TOP_DIR)/reports/$(1)_summary.txt
 endef
 $(foreach stage,$(TOP_ECO_STAGES),$(eval $(call top_eco_stage,$(stage))))

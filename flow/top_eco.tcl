@@ -22,6 +22,50 @@ proc changed_cells {} {
   return $found
 }
 
+# the signal nets of every cell that touches a box, binned by row and by
+# x, so that each box looks at a few bins only
+proc nets_beside {boxes} {
+  set block [ord::get_db_block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set bin_width [dbu 5.0]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set row [expr {[$box yMin] / $row_height}]
+    for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+      dict lappend bins $row,$bin $inst
+    }
+  }
+
+  set nets [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    for {set row [expr {max(0, $y0 / $row_height - 1)}]} {$row <= $y1 / $row_height} {incr row} {
+      for {set bin [expr {max(0, $x0 / $bin_width)}]} {$bin <= $x1 / $bin_width} {incr bin} {
+        if {![dict exists $bins $row,$bin]} {
+          continue
+        }
+        foreach inst [dict get $bins $row,$bin] {
+          set other [$inst getBBox]
+          if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+              dict set nets $net 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 # the nets of every changed cell lose their wires and are routed again along
 # the guides that the repair sessions left
 proc route_changed {stage from} {
@@ -35,6 +79,47 @@ proc route_changed {stage from} {
         dict set nets $net 1
       }
     }
+  }
+
+  # So do the signal nets of the cells beside them. In top-final-9 both ECO
+  # routes stopped on DRT-1231 in their third pass at the SE pin of an
+  # unchanged flop that abuts four new hold buffers, whose wires had been
+  # kept, and pin access alone found that pin an access point. Clock nets
+  # keep their wires, since the clock stage balanced them as routed.
+  set reach [dbu $::env(TOP_ECO_NEIGHBOUR_UM)]
+  set boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set neighbours 0
+  if {[llength $changed]} {
+    foreach net [nets_beside $boxes] {
+      if {![dict exists $nets $net]} {
+        dict set nets $net 1
+        incr neighbours
+      }
+    }
+  }
+
+  # pins that an earlier attempt of this stage left without an access point
+  set retried 0
+  if {[file exists $reports/${stage}_no_access.txt]} {
+    set file [open $reports/${stage}_no_access.txt]
+    foreach name [split [string trim [read $file]] \n] {
+      set slash [string last / $name]
+      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
+        error "no pin $name in the database"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![dict exists $nets $net]} {
+        dict set nets $net 1
+        incr retried
+      }
+    }
+    close $file
   }
   # a failed routing session's database is taken up again as it stands, so
   # that the router goes on from its last pass rather than from the start
@@ -63,18 +148,20 @@ proc route_changed {stage from} {
   foreach inst $changed {
     odb::dbProperty_destroy [odb::dbBoolProperty_find $inst eco_changed]
   }
-  return [list [llength $changed] [dict size $nets]]
+  return [list [llength $changed] [dict size $nets] $neighbours $retried]
 }
 
 # routing session
 if {$step eq "route"} {
   set mode func
   read_mode_sdc flow/sdc/${top}_func.sdc
-  lassign [route_changed $stage $::env(TOP_ECO_FROM)] cells nets
+  lassign [route_changed $stage $::env(TOP_ECO_FROM)] cells nets neighbours retried
   save_stage $stage
   set file [open $reports/${stage}_summary.txt w]
   puts $file "cells_changed $cells"
   puts $file "nets_rerouted $nets"
+  puts $file "neighbour_nets $neighbours"
+  puts $file "no_access_nets $retried"
   close $file
   exit
 }
@@ -456,7 +543,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $reports/${stage}_before.txt
 
 # setup only in the functional mode, since the test modes run at 10 ns
-set setup_miss [expr {$mode eq "func" && [worst_slack -max] < 0}]
+set setup_miss [expr {$mode eq "func" && [worst_slack -max] < $::env(TOP_ECO_SETUP_MARGIN_PS)}]
 set hold_miss [expr {[worst_slack -min] < 0}]
 set slew_miss [expr {$mode eq "func" && [sta::max_slew_violation_count] > 0}]
 set cells_before [llength [$block getInsts]]
@@ -475,8 +562,10 @@ if {$setup_miss || $hold_miss || $slew_miss} {
   # master, whose old wires the routing session does not find, so only
   # resizing and new buffers are allowed
   global_route -start_incremental
+  # the margin is for nets that come out longer once routed than their
+  # estimate: top-final-8 left 343 pins over the limit after the ECO route
   if {$slew_miss} {
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
   }
   # SLVT for the setup repair alone, as in the partition's repair after its
   # tree
@@ -484,7 +573,8 @@ if {$setup_miss || $hold_miss || $slew_miss} {
     if {$repair_vt} {
       unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
     }
-    repair_timing -setup -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -repair_tns 100 -skip_pin_swap \
+      -skip_gate_cloning -skip_buffer_removal
     if {$repair_vt} {
       set_dont_use [get_lib_cells *_ASAP7_75t_SL]
     }

@@ -79,6 +79,12 @@ proc read_mode_sdc {file} {
   if {[regexp -line {^.*WARNING.*$} $text line]} {
     error "$file: $line"
   }
+
+  # hold repair reads the partitions' arcs early, as the flow's setting says
+  if {[info exists ::env(TOP_PART_EARLY_DERATE)]} {
+    set_timing_derate -early -cell_delay $::env(TOP_PART_EARLY_DERATE) \
+      [get_cells -filter "ref_name == $::part" *]
+  }
 }
 
 # endpoints without a check
