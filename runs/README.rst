@@ -224,6 +224,16 @@ reached.
      - 0
      - 0 (detailed route)
      - 25,500 own cells at the detailed route
+   * - top-final-10
+     - pni_top
+     - 5ad6c00, on top-final-9's detailed route
+     - GDS, both ECO routes clean
+     - −46.0 (SS, extracted)
+     - −106.2
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 26,194 own cells, 71.6%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -344,6 +354,14 @@ buffers on the phase path's setup paths to a clock branch that is mostly
 wire, and lists three placement and tree trials that were not kept. Its
 record is ``top-final-9.rst``.
 
+top-final-10 takes top-final-9's detailed route through two ECO rounds,
+with the hold-repair derate and the ECO's margins back and the nets of
+the cells beside each changed cell routed again. Both ECO routes were
+clean. Hold is met in every mode, in flat timing too (+1.2 ps at FF, from
+−19.7 ps), setup misses by 46.0 ps at SS, and 259 pins are over the slew
+limit at SS, most of them scan enable pins that the slew repair passes
+over. Its record is ``top-final-10.rst``.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
@@ -383,6 +401,9 @@ Records:
 * ``top-final-9.rst``: early partition arcs for hold repair, the ECO
   route's stop on DRT-1231, the clock branch that splits SS from FF in the
   middle channel, and the phase path that the middle channel cannot hold.
+* ``top-final-10.rst``: two ECO rounds, neighbours' nets rerouted past
+  DRT-1231, flat hold closed by the early derate, and the scan enable
+  nets that the slew repair never sees.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is

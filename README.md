@@ -13,23 +13,23 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +14.0 ps (SS), hold +11.3 ps (FF), sign-off slack 72 of 72 items | part-final-5 (ee9c94a) |
-| core clock, top | 1.0 GHz, met in every mode | setup −65.1 ps (SS); hold +3.1 ps, met in every mode and corner on the partition's views, −19.7 ps (FF) in flat timing | top-final-8 (1444570) |
+| core clock, top | 1.0 GHz, met in every mode | setup −46.0 ps (SS); hold +1.2 ps (FF), met in every mode and corner, in flat timing too | top-final-10 (5ad6c00) |
 | I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off goals (top) |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
 | partition utilization | 52% at the final database | 50.90% | part-final-5 |
-| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-8 |
-| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-8 |
-| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-8 |
-| SLVT share of cells | at most 35% | 2.4% of 311,866 cells (922 SLVT in each partition, 27 in the top) | part-final-5, top-final-8 |
-| cells in all | about 230,000 (estimate) | 311,866 in the final netlists (8 x 35,811 and the top's own 25,378) | part-final-5, top-final-8 |
-| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,077 to 1,078 (0.09%), traced on the final databases | part-final-5, top-final-8 |
-| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-8 |
-| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-8 |
-| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 0.99%, VSS 0.98% | part-final-5, top-final-8 |
-| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.65%, VSS 1.62% | part-final-5, top-final-8 |
-| DRC and LVS | no class of error beyond a stock block's | partition passes both; top passes LVS, and DRC on the 250 of 1,250 windows that the check draws | part-final-5, top-final-8 |
+| die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-10 |
+| channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-10 |
+| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-10 |
+| SLVT share of cells | at most 35% | 2.4% of 312,682 cells | part-final-5, top-final-10 |
+| cells in all | about 230,000 (estimate) | 312,682 in the final netlists (8 x 35,811 and the top's own 26,194) | part-final-5, top-final-10 |
+| scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,077 to 1,078 (0.09%), traced on the final databases | part-final-5, top-final-10 |
+| scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-10 |
+| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-10 |
+| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 0.99%, VSS 0.97% | part-final-5, top-final-10 |
+| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.65%, VSS 1.62% | part-final-5, top-final-10 |
+| DRC and LVS | no class of error beyond a stock block's | partition passes both; top passes LVS, and DRC on the 250 of 1,250 windows that the check draws | part-final-5, top-final-10 |
 
-The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5, repeated on the current RTL with the same result). The top was rebuilt from synthesis in run top-final-8 (`runs/top-final-8.rst`) on RTL 1444570, which removes a register copy that had kept sign-off's rtl check from matching the netlist to the RTL. Its detailed route and the ECO's route are clean, hold and removal are met in every mode at SS, TT and FF, every clk port register lies within 50 ps of the mean, and rtl, drc, lvs and ir pass. Sign-off's full run on it gives SIGNOFF OPEN (28 checks passed, slack and electrical open). The top is not signed off: setup misses by 65.1 ps at SS on the phase path's crossings from the south strip to the middle channel, 343 pins exceed the slew limit at SS, and flat timing across both levels finds a hold miss of 19.7 ps at FF on the partitions' outputs that the partition's timing view hides. These stand open in `signoff/pending` with their figures. A rebuild from placement with hold repair reading the partitions' arcs early (run top-final-9, `runs/top-final-9.rst`) routed clean, but its ECO route stopped on a router error (DRT-1231) at a pin that the ECO's hold buffers crowd, so top-final-8 remains the top's final database and the flow is back to the one that built it.
+The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5, repeated on the current RTL with the same result). The top's final database is run top-final-10 (`runs/top-final-10.rst`), RTL 1444570: top-final-9's detailed route, made with hold repair reading the partitions' arcs early, taken through two ECO rounds, the second on the first one's extracted route. Both ECO routes are clean, hold and removal are met in every mode at SS, TT and FF and in flat timing across both levels, every clk port register lies within 28.2 ps of the mean, and rtl, drc, lvs and ir pass. Sign-off's full run on it gives SIGNOFF OPEN (27 checks passed, slack and electrical open). The top is not signed off: setup misses by 46.0 ps at SS on a crossing of the NCO phase from the south strip to the middle channel and on the register interface's read data, and 259 pins exceed the slew limit at SS, most of them scan enable pins that the ECO's slew repair passes over because every mode holds their nets constant. These stand open in `signoff/pending` with their figures.
 
 ## Layout of the repository
 
@@ -57,6 +57,6 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 | `make top-final top-views` | the top to GDS, with its hand-off views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
 
-`make signoff` runs through to GDS on both levels: top-final-8's global route met the gate of 5% of the period that the flow sets before the detailed route (+0.6 ps at SS). `make top-final` runs the ECO stages on the extracted layout (`make top-eco` alone) and finishes from their route. top-final-8 ran its routing sessions at 14 and 12 threads and every other stage at 8, as its record says.
+`make signoff` runs through to GDS on both levels: top-final-9's global route, which top-final-10 takes, met the gate of 5% of the period that the flow sets before the detailed route (+2.5 ps at SS). `make top-final` runs the two ECO rounds on the extracted layout (`make top-eco` alone) and finishes from the second one's route. top-final-9 ran its detailed route at 14 threads, top-final-10 its ECO routes at 12, and every other stage ran at 8, as their records say.
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count so that runs repeat exactly.
