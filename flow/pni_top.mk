@@ -408,6 +408,9 @@ TOP_ECO_FROM_5_14_eco2_route := 5_13_eco2_mbist
 TOP_ECO_STAGES := 5_3_eco_tree 5_4_eco_clock 5_5_eco_func 5_6_eco_shift 5_7_eco_capture 5_8_eco_mbist \
   5_9_eco_route 5_10_eco2_func 5_11_eco2_shift 5_12_eco2_capture 5_13_eco2_mbist 5_14_eco2_route
 TOP_ECO_ROUTES := 5_9_eco_route 5_14_eco2_route
+# ports whose case analysis the second round's slew repair lifts, so that it
+# sees the nets that they hold constant
+TOP_ECO_SLEW_FREE_PORTS_5_10_eco2_func := scan_en test_mode
 TOP_FINISH_FROM := 5_14_eco2_route
 # a cap on the routing sessions' passes, as for the detailed route; empty
 # leaves the router its own count. A capped session that ends with
@@ -445,6 +448,7 @@ $(TOP_DIR)/stamps/$(1).stamp: $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
   $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS) \
+  TOP_ECO_SLEW_FREE_PORTS="$(TOP_ECO_SLEW_FREE_PORTS_$(1))" \
   $(if $(filter 5_3_eco_tree $(TOP_ECO_ROUTES),$(1)),TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp
@@ -457,6 +461,7 @@ else
 	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS))
 	$$(call top_openroad,flow/top_eco.tcl,$(1),MODE=$(lastword $(subst _, ,$(1))) \
 	  TOP_ECO_STEP=$(call top_eco_step,$(1)) TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
+	  TOP_ECO_SLEW_FREE_PORTS="$(TOP_ECO_SLEW_FREE_PORTS_$(1))" \
 	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS) TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
 endif
 	@cat $(TOP_DIR)/reports/$(1)_summary.txt

@@ -564,8 +564,27 @@ if {$setup_miss || $hold_miss || $slew_miss} {
   global_route -start_incremental
   # the margin is for nets that come out longer once routed than their
   # estimate: top-final-8 left 343 pins over the limit after the ECO route
+  # The resizer passes over nets that the mode holds constant, and sign-off
+  # reads their slew all the same: 250 of the 286 pins over the limit on
+  # top-final-10's first ECO route were scan enable pins. The ports named in
+  # the setting are freed for the slew repair (on that route, 129 nets found
+  # where 50 were with them held).
   if {$slew_miss} {
+    set file [open flow/sdc/${top}_$mode.sdc]
+    set text [read $file]
+    close $file
+    set held {}
+    foreach name $::env(TOP_ECO_SLEW_FREE_PORTS) {
+      if {![regexp -line "^set_case_analysis (\\S+) \\\[get_ports $name\\\]" $text -> value]} {
+        error "the $mode constraints hold no case analysis on $name"
+      }
+      lappend held [get_ports $name] $value
+      unset_case_analysis [get_ports $name]
+    }
     repair_design -slew_margin 10 -cap_margin 10
+    foreach {port value} $held {
+      set_case_analysis $value $port
+    }
   }
   # SLVT for the setup repair alone, as in the partition's repair after its
   # tree
