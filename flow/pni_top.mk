@@ -405,13 +405,27 @@ TOP_ECO_FROM_5_11_eco2_shift := 5_10_eco2_func
 TOP_ECO_FROM_5_12_eco2_capture := 5_11_eco2_shift
 TOP_ECO_FROM_5_13_eco2_mbist := 5_12_eco2_capture
 TOP_ECO_FROM_5_14_eco2_route := 5_13_eco2_mbist
+# A third round repairs the second's route as extracted, with new nets
+# estimated long: the second round of top-final-11 read +21.6 ps in its
+# session and -47.6 ps once routed.
+TOP_ECO_FROM_5_15_eco3_func := 5_14_eco2_route
+TOP_ECO_FROM_5_16_eco3_shift := 5_15_eco3_func
+TOP_ECO_FROM_5_17_eco3_capture := 5_16_eco3_shift
+TOP_ECO_FROM_5_18_eco3_mbist := 5_17_eco3_capture
+TOP_ECO_FROM_5_19_eco3_route := 5_18_eco3_mbist
 TOP_ECO_STAGES := 5_3_eco_tree 5_4_eco_clock 5_5_eco_func 5_6_eco_shift 5_7_eco_capture 5_8_eco_mbist \
-  5_9_eco_route 5_10_eco2_func 5_11_eco2_shift 5_12_eco2_capture 5_13_eco2_mbist 5_14_eco2_route
-TOP_ECO_ROUTES := 5_9_eco_route 5_14_eco2_route
-# ports whose case analysis the second round's slew repair lifts, so that it
-# sees the nets that they hold constant
+  5_9_eco_route 5_10_eco2_func 5_11_eco2_shift 5_12_eco2_capture 5_13_eco2_mbist 5_14_eco2_route \
+  5_15_eco3_func 5_16_eco3_shift 5_17_eco3_capture 5_18_eco3_mbist 5_19_eco3_route
+TOP_ECO_ROUTES := 5_9_eco_route 5_14_eco2_route 5_19_eco3_route
+# ports whose case analysis a round's slew repair lifts, so that it sees the
+# nets that they hold constant
 TOP_ECO_SLEW_FREE_PORTS_5_10_eco2_func := scan_en test_mode
-TOP_FINISH_FROM := 5_14_eco2_route
+TOP_ECO_SLEW_FREE_PORTS_5_15_eco3_func := scan_en test_mode
+# the factor on the estimate's resistance and capacitance per micron for the
+# nets that a functional session adds or changes; the hold sessions keep the
+# kit's figures, since a longer estimate hides hold misses
+TOP_ECO_WIRE_SCALE_5_15_eco3_func := 1.5
+TOP_FINISH_FROM := 5_19_eco3_route
 # a cap on the routing sessions' passes, as for the detailed route; empty
 # leaves the router its own count. A capped session that ends with
 # violations leaves STAGE_failed, which TOP_ECO_FROM_STAGE=STAGE_failed takes
@@ -448,7 +462,7 @@ $(TOP_DIR)/stamps/$(1).stamp: $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
   $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS) \
-  TOP_ECO_SLEW_FREE_PORTS="$(TOP_ECO_SLEW_FREE_PORTS_$(1))" \
+  TOP_ECO_SLEW_FREE_PORTS="$(TOP_ECO_SLEW_FREE_PORTS_$(1))" TOP_ECO_WIRE_SCALE="$(TOP_ECO_WIRE_SCALE_$(1))" \
   $(if $(filter 5_3_eco_tree $(TOP_ECO_ROUTES),$(1)),TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
 
 $(TOP_DIR)/$(1).odb: $(TOP_DIR)/stamps/$(1).stamp
@@ -461,7 +475,7 @@ else
 	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS))
 	$$(call top_openroad,flow/top_eco.tcl,$(1),MODE=$(lastword $(subst _, ,$(1))) \
 	  TOP_ECO_STEP=$(call top_eco_step,$(1)) TOP_ECO_FROM=$(TOP_ECO_FROM_$(1)) \
-	  TOP_ECO_SLEW_FREE_PORTS="$(TOP_ECO_SLEW_FREE_PORTS_$(1))" \
+	  TOP_ECO_SLEW_FREE_PORTS="$(TOP_ECO_SLEW_FREE_PORTS_$(1))" TOP_ECO_WIRE_SCALE="$(TOP_ECO_WIRE_SCALE_$(1))" \
 	  TOP_ECO_TO=$(1) $(TOP_ECO_SETTINGS) $(TOP_CORNERS) TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
 endif
 	@cat $(TOP_DIR)/reports/$(1)_summary.txt

@@ -522,6 +522,25 @@ if {$mode eq "shift"} {
 # are estimated from placement. Counted by their pins alone in top-final-7,
 # a reset net split by the repair into BUFx2 stages read as met here and
 # came 98 ps short once routed.
+#
+# On the second round's route of top-final-11, nets of 100 to 150 um
+# extracted at 1.24 times the capacitance that placement estimates (median of
+# 1,111 nets of two to six pins, 1.54 at the 90th percentile). The round's two
+# worst new nets, each taken down a partition's side on M3, came to 1.66 and
+# 1.63 times, with 376 and 320 ps of slew at their loads where the session
+# read 134 and 89 ps. A factor in the setting scales the estimate's
+# resistance and capacitance per micron for the nets that this session adds
+# or changes.
+if {[info exists ::env(TOP_ECO_WIRE_SCALE)] && $::env(TOP_ECO_WIRE_SCALE) ne ""} {
+  set file [open $platform/setRC.tcl]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> res cap]} {
+    error "$platform/setRC.tcl sets no signal wire resistance and capacitance"
+  }
+  set scale $::env(TOP_ECO_WIRE_SCALE)
+  set_wire_rc -signal -resistance [expr {$res * $scale}] -capacitance [expr {$cap * $scale}]
+}
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $out/${stage}.spef
