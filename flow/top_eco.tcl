@@ -10,6 +10,40 @@ if {![grt::have_routes]} {
   error "$::env(TOP_ECO_FROM) holds no global route"
 }
 
+# The global route's guides, as each session reads them, are written to the
+# database again on top of those that it holds: in run top-final-12 the
+# database went from 535,684 guides after the first round's route to
+# 10,166,389 after the third round's functional session, 231,155 of them
+# distinct, and the fourth round's capture session ran out of memory at
+# 37 GB. Each session drops a guide that repeats another of its net before
+# it saves.
+proc drop_repeated_guides {} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    set seen {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      set key [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] \
+        [$guide isConnectedToTerm]]
+      if {[dict exists $seen $key]} {
+        odb::dbGuide_destroy $guide
+        incr dropped
+      } else {
+        dict set seen $key 1
+      }
+    }
+  }
+  return $dropped
+}
+
+proc save_eco_stage {name} {
+  set dropped [drop_repeated_guides]
+  puts "repeated guides dropped: $dropped"
+  save_stage $name
+}
+
 # cells that a repair session added or resized carry this property, so that
 # the routing session finds their nets
 proc changed_cells {} {
@@ -156,7 +190,7 @@ if {$step eq "route"} {
   set mode func
   read_mode_sdc flow/sdc/${top}_func.sdc
   lassign [route_changed $stage $::env(TOP_ECO_FROM)] cells nets neighbours retried
-  save_stage $stage
+  save_eco_stage $stage
   set file [open $reports/${stage}_summary.txt w]
   puts $file "cells_changed $cells"
   puts $file "nets_rerouted $nets"
@@ -282,7 +316,7 @@ if {$step eq "tree"} {
   global_route -end_incremental
   global_connect
   lassign [route_changed $stage $::env(TOP_ECO_FROM)] cells nets
-  save_stage $stage
+  save_eco_stage $stage
 
   set file [open $reports/${stage}_summary.txt w]
   puts $file "long_inputs [llength $long]"
@@ -482,7 +516,7 @@ if {$step eq "clock"} {
   check_placement -verbose
   global_route -end_incremental
   global_connect
-  save_stage $stage
+  save_eco_stage $stage
 
   set file [open $reports/${stage}_summary.txt w]
   puts $file "delay_buffers $delay_index"
@@ -672,7 +706,7 @@ if {$setup_miss || $hold_miss || $slew_miss} {
   global_connect
 }
 
-save_stage $stage
+save_eco_stage $stage
 
 set file [open $reports/${stage}_summary.txt w]
 puts $file "mode $mode"
