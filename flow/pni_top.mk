@@ -459,7 +459,7 @@ endef
 # stage: its stamp, from the stage before it, and its database
 define top_eco_stage
 $(TOP_DIR)/stamps/$(1).stamp: $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
-$(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
+$(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl flow/top_guides.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
   $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS) \
   TOP_ECO_SLEW_FREE_PORTS="$(TOP_ECO_SLEW_FREE_PORTS_$(1))" TOP_ECO_WIRE_SCALE="$(TOP_ECO_WIRE_SCALE_$(1))" \
@@ -496,7 +496,7 @@ top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/6_final.png $(TOP_DIR)/report
            $(TOP_DIR)/reports/6_timing_summary.txt
 
 $(TOP_DIR)/stamps/6_final.stamp: $(TOP_DIR)/$(TOP_FINISH_FROM).odb
-$(TOP_DIR)/stamps/6_final.stamp: STAGE_INPUTS = flow/top_finish.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
+$(TOP_DIR)/stamps/6_final.stamp: STAGE_INPUTS = flow/top_finish.tcl flow/top_guides.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
   $(TOP_SDC) $(TOP_DIR)/$(TOP_FINISH_FROM).odb
 $(TOP_DIR)/stamps/6_final.stamp: STAGE_SETTINGS = $(TOP_FINISH_SETTINGS) $(TOP_CORNERS)
 

@@ -74,6 +74,10 @@ check_power_grid -net VSS
 # final views
 # the database and DEF are written before extraction, which drops the
 # router's patches
+# the ECO sessions of top-final-12 left 10 million guides, 231,155 of them
+# distinct, which made its final database 2.96 GB
+source flow/top_guides.tcl
+puts "repeated guides dropped: [drop_repeated_guides]"
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells [concat $::env(TOP_FILL_CELLS) TAPCELL*] $out/final.v
