@@ -234,6 +234,26 @@ reached.
      - 0
      - 0
      - 26,194 own cells, 71.6%
+   * - top-final-11
+     - pni_top
+     - 49e8492, on top-final-10's first ECO route
+     - GDS, second ECO route clean
+     - −47.6 (SS, extracted)
+     - −171.1
+     - +1.6 (FF)
+     - 0
+     - 0
+     - 26,341 own cells, 71.7%
+   * - top-final-12
+     - pni_top
+     - d2d804e, on top-final-11's second ECO route
+     - GDS, third ECO route clean
+     - +14.8 (SS, extracted)
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0
+     - 26,387 own cells, 71.7%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -362,6 +382,15 @@ clean. Hold is met in every mode, in flat timing too (+1.2 ps at FF, from
 limit at SS, most of them scan enable pins that the slew repair passes
 over. Its record is ``top-final-10.rst``.
 
+top-final-11 redoes top-final-10's second ECO round with the case analysis
+on ``scan_en`` and ``test_mode`` lifted for the slew repair: the pins over
+the limit at SS fall from 259 to 30, and setup stays at −47.6 ps on a new
+net of the second round that the router took down a partition's side.
+top-final-12 adds a third round on that route, whose new nets are
+estimated 1.5 times longer, and meets setup (+14.8 ps at SS) and hold
+(+0.2 ps at FF), in flat timing too; 10 pins stay over the slew limit.
+Their records are ``top-final-11.rst`` and ``top-final-12.rst``.
+
 Hold before the clock tree is read with ideal clocks and is not repaired
 at that stage. ci-1 is ``make check`` from a fresh clone with an empty
 home folder at 4 threads: the partition's flow through placement took
@@ -404,6 +433,10 @@ Records:
 * ``top-final-10.rst``: two ECO rounds, neighbours' nets rerouted past
   DRT-1231, flat hold closed by the early derate, and the scan enable
   nets that the slew repair never sees.
+* ``top-final-11.rst``: the scan enable nets in the slew repair, and the
+  new nets that extract at 1.66 times their estimate.
+* ``top-final-12.rst``: a third ECO round that meets setup, the guides that
+  each repair session writes again, and a fourth round stopped by memory.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is

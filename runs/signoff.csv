@@ -15,18 +15,18 @@ pni_part,timed_endpoints,22884
 pni_part,wire_length_um,119755
 pni_top,bench_latency_cycles,12
 pni_top,bench_samples_per_cycle,8
-pni_top,cell_area_um2,3786.56
+pni_top,cell_area_um2,3799.29
 pni_top,core_area_um2,120736
 pni_top,die_area_um2,122334
 pni_top,excepted_endpoints,892
 pni_top,exceptions,24
-pni_top,hold_slack_ns,0.001635
+pni_top,hold_slack_ns,0.000188
 pni_top,latency_spread_cycles,0
 pni_top,max_delays_ns,1
 pni_top,multicycles,19
 pni_top,period_ns,1
-pni_top,power_mw,208.348
-pni_top,setup_slack_ns,-0.047615
+pni_top,power_mw,208.369
+pni_top,setup_slack_ns,0.014784
 pni_top,synth_cells,15619
 pni_top,timed_endpoints,39411
-pni_top,wire_length_um,404029
+pni_top,wire_length_um,404308
