@@ -80,6 +80,17 @@ module pni_regs #(
     endcase
   end
 
+  // the read word is registered beside its sources in the middle channel,
+  // so that the address decode in the south strip and the answer back to it
+  // cross the partition row in a cycle each
+  logic [31:0] top_read_word;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      top_read_word <= (to_top && top_known && !req_write) ? top_rdata : 32'd0;
+    end
+  end
+
   logic top_write;
 
   assign top_write = take && req_write && to_top;
@@ -176,13 +187,13 @@ module pni_regs #(
             end
           end else if (take) begin
             state <= ANSWER;
-            rsp_rdata <= (to_top && top_known && !req_write) ? top_rdata : 32'd0;
             rsp_resp <= (to_top && top_known) ? RESP_OKAY : RESP_DECERR;
           end
         end
         ANSWER: begin
           state <= IDLE;
           rsp_valid <= 1'b1;
+          rsp_rdata <= top_read_word;
         end
         WAIT_PARTS: begin
           waiting <= waiting & ~answer_valid;
