@@ -3,6 +3,12 @@ PART_DIR := build/$(PART)
 PART_DESIGN := designs/$(PART).json
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+# threads of every partition stage; placement and routing differ with the
+# thread count, so it is pinned here and a NUM_THREADS given to make does not
+# reach these stages
+PART_THREADS := 8
+$(PART_DIR)/%: override NUM_THREADS = $(PART_THREADS)
 PART_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 PART_LEF_DIR := $(PLATFORM_DIR)/lef
 

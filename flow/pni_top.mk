@@ -2,6 +2,10 @@ TOP := pni_top
 TOP_DIR := build/$(TOP)
 TOP_DESIGN := design.json
 
+# threads of every top stage, pinned as the partition's
+TOP_THREADS := 8
+$(TOP_DIR)/%: override NUM_THREADS = $(TOP_THREADS)
+
 TOP_RTL = $(shell scripts/design_files.sh $(TOP_DESIGN))
 ifeq ($(strip $(TOP_RTL)),)
 TOP_RTL = missing-rtl-file-list
@@ -273,7 +277,12 @@ TOP_HOLD_MARGIN_PS := 5
 # clock-to-output arc for cfg_rsp_valid is 171.5 ps before derating, where
 # flat timing brings the value to the top register 25.7 ps sooner
 TOP_PART_EARLY_DERATE := 0.80
-TOP_HOLD = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_PART_EARLY_DERATE=$(TOP_PART_EARLY_DERATE)
+# setup is repaired to a margin from the tree on, since an estimate's slack
+# fell by 6 to 69 ps once routed and extracted (ECO sessions of top-final-8,
+# 11 and 12)
+TOP_SETUP_MARGIN_PS := 10
+TOP_HOLD = TOP_HOLD_MARGIN_PS=$(TOP_HOLD_MARGIN_PS) TOP_PART_EARLY_DERATE=$(TOP_PART_EARLY_DERATE) \
+  TOP_SETUP_MARGIN_PS=$(TOP_SETUP_MARGIN_PS)
 TOP_CTS_SDC := $(TOP_PLACE_SDC)
 TOP_CTS_SETTINGS = TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" \
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_FEED_UM=$(TOP_CTS_FEED_UM) \

@@ -702,7 +702,7 @@ foreach corner {slow fast} {
 }
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
 
 # lockup latches

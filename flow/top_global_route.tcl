@@ -103,7 +103,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(TOP_HOLD_MARGIN_PS) / 
   # incremental reroute stopped on the first move of this repair with an
   # edge's usage wrapped below zero ([ERROR GRT-0228] usage=65534); without
   # the removal, which the default sequence tries first, it ran through
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
   restore_lockups
   set overflow [reroute]
@@ -116,7 +116,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(TOP_HOLD_MARGIN_PS) / 
   while {$rounds < 2 && ([worst_slack -max] < 0 || [worst_slack -min] < 0)} {
     global_route -start_incremental
     if {[worst_slack -max] < 0} {
-      repair_timing -setup -repair_tns 100 -skip_buffer_removal
+      repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
     }
     repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS)
     restore_lockups
