@@ -57,7 +57,7 @@ part-floorplan: $(PART_DIR)/2_4_pdn.odb
 part-place: $(PART_DIR)/3_place.odb $(PART_DIR)/reports/3_place.png \
             $(foreach mode,$(PLACE_MODES),$(PART_DIR)/reports/3_check_$(mode).txt)
 part-route: $(PART_DIR)/5_2_route.odb
-part-final: $(PART_DIR)/final.gds $(PART_DIR)/reports/6_final.png part-views
+part-final: $(PART_DIR)/final.gds $(PART_DIR)/reports/6_final.png $(PART_DIR)/reports/6_placement.png part-views
 
 $(PART_DIR)/stamps/%.stamp: FORCE
 	@mkdir -p $(PART_DIR)/logs $(PART_DIR)/reports

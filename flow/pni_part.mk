@@ -167,6 +167,20 @@ $(PART_DIR)/reports/6_final.png: $(PART_DIR)/stamps/6_image.stamp
 	$(PART_RUN) $(KLAYOUT) -zz -r flow/route_image.py -rd gds=$(PART_DIR)/final.gds -rd png=$@ \
 	  >$(PART_DIR)/logs/6_image.log 2>&1 || { cat $(PART_DIR)/logs/6_image.log; exit 1; }
 
+# placement picture: cells by group from the database's netlist, macros outlined
+PART_PICTURE_ODB ?= $(PART_DIR)/final.odb
+
+$(PART_DIR)/stamps/6_placement.stamp: $(PART_PICTURE_ODB)
+$(PART_DIR)/stamps/6_placement.stamp: STAGE_INPUTS = flow/layout_picture.py flow/picture_groups.py \
+  flow/draw_picture.py $(PART_PICTURE_ODB)
+
+$(PART_DIR)/reports/6_placement.png: $(PART_DIR)/stamps/6_placement.stamp
+	$(PART_RUN) $(OPENROAD) -no_init -no_splash -python flow/layout_picture.py placement $(PART_PICTURE_ODB) \
+	  $(PART_DIR)/reports/6_placement.txt >$(PART_DIR)/logs/6_placement.log 2>&1 || \
+	  { tail -n 30 $(PART_DIR)/logs/6_placement.log; exit 1; }
+	$(PART_RUN) $(PYTHON_EXE) flow/draw_picture.py $(PART_DIR)/reports/6_placement.txt $@ \
+	  >>$(PART_DIR)/logs/6_placement.log 2>&1 || { tail -n 30 $(PART_DIR)/logs/6_placement.log; exit 1; }
+
 # views for the top, from the final database
 PART_VIEW_ODB := $(PART_DIR)/final.odb
 $(foreach view,lef slow typical fast,$(PART_DIR)/views/stamps/$(view).stamp): $(PART_DIR)/final.odb

@@ -493,7 +493,8 @@ TOP_FINISH_SETTINGS = TOP_FILL_CELLS="$(TOP_FILL_CELLS)" TOP_ROUTE_SDC=$(TOP_ROU
   TOP_KEEPOUT_UM=$(TOP_KEEPOUT_UM) TOP_FINISH_FROM=$(TOP_FINISH_FROM) $(TOP_REPAIR_VIEWS)
 
 top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/6_final.png $(TOP_DIR)/reports/6_keepout.txt \
-           $(TOP_DIR)/reports/6_timing_summary.txt
+           $(TOP_DIR)/reports/6_timing_summary.txt $(TOP_DIR)/reports/6_placement.png \
+           $(TOP_DIR)/reports/5_1_congestion.png
 
 $(TOP_DIR)/stamps/6_final.stamp: $(TOP_DIR)/$(TOP_FINISH_FROM).odb
 $(TOP_DIR)/stamps/6_final.stamp: STAGE_INPUTS = flow/top_finish.tcl flow/top_guides.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
@@ -563,6 +564,49 @@ $(TOP_DIR)/stamps/6_image.stamp: STAGE_INPUTS = flow/top_route_image.py $(TOP_DI
 $(TOP_DIR)/reports/6_final.png: $(TOP_DIR)/stamps/6_image.stamp
 	$(TOP_RUN) $(KLAYOUT) -zz -r flow/top_route_image.py -rd gds=$(TOP_DIR)/final.gds -rd png=$@ \
 	  >$(TOP_DIR)/logs/6_image.log 2>&1 || { cat $(TOP_DIR)/logs/6_image.log; exit 1; }
+
+# placement picture: cells by group from the database's netlist, the
+# partitions outlined and the keep-out marked
+TOP_PICTURE_ODB ?= $(TOP_DIR)/final.odb
+
+$(TOP_DIR)/stamps/6_placement.stamp: $(TOP_PICTURE_ODB)
+$(TOP_DIR)/stamps/6_placement.stamp: STAGE_INPUTS = flow/layout_picture.py flow/picture_groups.py \
+  flow/draw_picture.py $(TOP_PICTURE_ODB)
+$(TOP_DIR)/stamps/6_placement.stamp: STAGE_SETTINGS = TOP_KEEPOUT_UM=$(TOP_KEEPOUT_UM)
+
+$(TOP_DIR)/reports/6_placement.png: $(TOP_DIR)/stamps/6_placement.stamp
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	$(TOP_RUN) $(OPENROAD) -no_init -no_splash -python flow/layout_picture.py placement $(TOP_PICTURE_ODB) \
+	  $(TOP_DIR)/reports/6_placement.txt --keepout-um $(TOP_KEEPOUT_UM) >$(TOP_DIR)/logs/6_placement.log 2>&1 || \
+	  { tail -n 30 $(TOP_DIR)/logs/6_placement.log; exit 1; }
+	$(TOP_RUN) $(PYTHON_EXE) flow/draw_picture.py $(TOP_DIR)/reports/6_placement.txt $@ \
+	  >>$(TOP_DIR)/logs/6_placement.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/6_placement.log; exit 1; }
+
+# congestion map of the global route; the overflow that it counts in the
+# GCell grid must match the route's own summary
+TOP_GRT_PICTURE_ODB ?= $(TOP_DIR)/5_1_grt.odb
+TOP_GRT_PICTURE_SUMMARY ?= $(dir $(TOP_GRT_PICTURE_ODB))reports/5_1_grt_summary.txt
+top_congestion_map = $(OPENROAD) -no_init -no_splash -python flow/layout_picture.py congestion \
+  $(TOP_GRT_PICTURE_ODB) $(1) --keepout-um $(TOP_KEEPOUT_UM) --summary $(2)
+
+$(TOP_DIR)/stamps/5_1_congestion.stamp: $(TOP_GRT_PICTURE_ODB)
+$(TOP_DIR)/stamps/5_1_congestion.stamp: STAGE_INPUTS = flow/layout_picture.py flow/picture_groups.py \
+  flow/draw_picture.py $(TOP_GRT_PICTURE_ODB) $(TOP_GRT_PICTURE_SUMMARY)
+$(TOP_DIR)/stamps/5_1_congestion.stamp: STAGE_SETTINGS = TOP_KEEPOUT_UM=$(TOP_KEEPOUT_UM)
+
+$(TOP_DIR)/reports/5_1_congestion.png: $(TOP_DIR)/stamps/5_1_congestion.stamp
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	$(TOP_RUN) $(call top_congestion_map,$(TOP_DIR)/reports/5_1_congestion.txt,$(TOP_GRT_PICTURE_SUMMARY)) \
+	  >$(TOP_DIR)/logs/5_1_congestion.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/5_1_congestion.log; exit 1; }
+	$(TOP_RUN) $(PYTHON_EXE) flow/draw_picture.py $(TOP_DIR)/reports/5_1_congestion.txt $@ \
+	  >>$(TOP_DIR)/logs/5_1_congestion.log 2>&1 || { tail -n 30 $(TOP_DIR)/logs/5_1_congestion.log; exit 1; }
+
+# the same map against a summary that gives 7 overflows must stop
+.PHONY: top-congestion-fault
+top-congestion-fault: $(TOP_GRT_PICTURE_ODB)
+	@mkdir -p $(CHECKS_DIR)
+	@$(call expect_failure,congestion_fault,congestion_fault.txt gives 7,\
+	  $(call top_congestion_map,$(CHECKS_DIR)/congestion_fault.txt,tests/cases/congestion_fault.txt))
 
 # hand-off views: an abstract, a Liberty model a corner, each from a session
 # of its own, and copies of the netlist, parasitics and constraints

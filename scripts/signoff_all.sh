@@ -47,7 +47,7 @@ for target in check-floorplan-final check-chains check-flat-timing check-clocks 
 done
 for target in check-floorplan-final-fault check-chains-fault check-flat-timing-fault \
               check-clocks-fault check-vt-fault check-scan-shift-planted check-mbist-gates-planted mbist-power-planted \
-              check-ir-load-fault; do
+              check-ir-load-fault top-congestion-fault; do
   step "$target" make "$target" NUM_THREADS="$threads"
 done
 
