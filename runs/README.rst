@@ -398,6 +398,21 @@ home folder at 4 threads: the partition's flow through placement took
 minutes. top-place-1 used the partition's abstract view of a placed
 partition (RTL a9fbc1e).
 
+Three pictures in ``images/`` show the placement and the top's routing
+demand. ``pni_part_final_5_placement.png`` and
+``pni_top_final_12_placement.png`` are drawn from the final databases of
+runs part-final-5 and top-final-12, with each logic cell coloured by its
+group and the fill, decap and tap cells left out.
+``pni_top_final_9_congestion.png`` is drawn from the global route of run
+top-final-9 (its ``5_1_grt.odb``), from which top-final-12 was made: the
+wires in each GCell over the tracks that blockages and the layer
+adjustment leave free, taking the worse of the two directions. That route
+has no overflow. Two GCells are full and 285 more are at 90% or above, in
+the middle channel, along the north trunk and in the south strip. The
+pictures are drawn by ``flow/layout_picture.py`` and
+``flow/draw_picture.py`` in ``make part-final`` and ``make top-final``,
+and the groups are set in ``flow/picture_groups.py``.
+
 Records:
 
 * ``part-final-2.rst``: the strap pitch from the first routed partition's
