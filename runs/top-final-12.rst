@@ -165,6 +165,27 @@ The partition was not rebuilt; its sign-off (SIGNOFF PASS on RTL 1444570)
 stands. Not run in this session: the planted faults of the project's
 checks, whose scripts did not change.
 
+Later, on the same final netlists and databases, the simulation checks were
+run again with their planted faults, and sign-off's placement and goals
+checks alone for the die-area goals of commit 7741206:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - check
+     - result
+   * - scan shift, MBIST through the TAP
+     - the same as above, line for line
+   * - scan shift, planted faults
+     - the cut chain, the open clock and the held scan enable each reported
+       (partition netlist)
+   * - MBIST through the TAP, planted fault
+     - macro 11 alone failed (status 0x55d55555), 16 of 16 done
+   * - die area, sign-off goal
+     - 122,334 um2 against 122,340 um2 (partition 10,306 against 10,310).
+       The bench goals were not measured in that run.
+
 Weaknesses found
 ----------------
 
