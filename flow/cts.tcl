@@ -8,10 +8,6 @@ set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set cells_before [llength [$block getInsts]]
 
-# clock wires
-# the platform estimates clock wires at 51 ohm/um, where the tree's M5 has 19
-set_wire_rc -clock -layer M5
-
 # macro clock pins
 # the tree builder gives the macros a tree of their own, clocked well ahead
 # of the registers; they leave the net here and join the register tree below

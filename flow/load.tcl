@@ -8,7 +8,8 @@ foreach lib [concat $::env(PART_SEQ_LIBS) $::env(PART_LIBS) $::env(PART_REPAIR_L
 }
 
 proc design_settings {} {
-  source $::platform/setRC.tcl
+  # wire resistance and capacitance fitted to this level's extracted layout
+  source flow/rc_$::part.tcl
   # no flop without a scan twin, and the kit's own bars
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}]
   set_dont_use [get_lib_cells *_ASAP7_75t_SL]

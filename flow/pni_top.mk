@@ -73,7 +73,7 @@ TOP_SDC := $(wildcard flow/sdc/$(TOP)_*.sdc)
 TOP_MODES := func shift capture mbist
 
 PYTHON_EXE ?= python3
-TOP_LOAD := flow/top_load.tcl
+TOP_LOAD := flow/top_load.tcl flow/rc_$(TOP).tcl
 TOP_STAMP := scripts/stage_stamp.sh
 TOP_RUN = /usr/bin/time -f "$(notdir $@): elapsed %e s, peak %M KB" -a -o $(TOP_DIR)/logs/times.txt
 TOP_OPENROAD = $(TOP_RUN) $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
@@ -430,10 +430,14 @@ TOP_ECO_ROUTES := 5_9_eco_route 5_14_eco2_route 5_19_eco3_route
 # nets that they hold constant
 TOP_ECO_SLEW_FREE_PORTS_5_10_eco2_func := scan_en test_mode
 TOP_ECO_SLEW_FREE_PORTS_5_15_eco3_func := scan_en test_mode
-# the factor on the estimate's resistance and capacitance per micron for the
-# nets that a functional session adds or changes; the hold sessions keep the
-# kit's figures, since a longer estimate hides hold misses
-TOP_ECO_WIRE_SCALE_5_15_eco3_func := 1.5
+# the factor on the fitted resistance and capacitance per micron for the nets
+# that a functional session adds or changes: the 90th percentile of extracted
+# over fitted estimate for the top's nets of 100 to 150 um (top-final-12). The
+# hold sessions keep the fitted figures, since a longer estimate hides hold
+# misses
+TOP_ECO_WIRE_SCALE_5_5_eco_func := 1.3
+TOP_ECO_WIRE_SCALE_5_10_eco2_func := 1.3
+TOP_ECO_WIRE_SCALE_5_15_eco3_func := 1.3
 TOP_FINISH_FROM := 5_19_eco3_route
 # a cap on the routing sessions' passes, as for the detailed route; empty
 # leaves the router its own count. A capped session that ends with

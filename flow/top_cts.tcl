@@ -9,10 +9,6 @@ set clock_net [[$block findBTerm clk] getNet]
 set cells_before [llength [$block getInsts]]
 set reports $out/reports
 
-# clock wires
-# the platform estimates clock wires at 51 ohm/um, where the tree's M5 has 19
-set_wire_rc -clock -layer M5
-
 # partition clock pins
 # the tree builder puts hardened blocks on a macro tree of their own with
 # poor balance, so they leave the net here and get their own tree below

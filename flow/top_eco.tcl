@@ -538,13 +538,13 @@ if {$mode eq "shift"} {
 # 1.63 times, with 376 and 320 ps of slew at their loads where the session
 # read 134 and 89 ps. A factor in the setting scales the estimate's
 # resistance and capacitance per micron for the nets that this session adds
-# or changes.
+# or changes, on top of the figures fitted to extraction.
 if {[info exists ::env(TOP_ECO_WIRE_SCALE)] && $::env(TOP_ECO_WIRE_SCALE) ne ""} {
-  set file [open $platform/setRC.tcl]
+  set file [open flow/rc_$top.tcl]
   set text [read $file]
   close $file
   if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> res cap]} {
-    error "$platform/setRC.tcl sets no signal wire resistance and capacitance"
+    error "flow/rc_$top.tcl sets no signal wire resistance and capacitance"
   }
   set scale $::env(TOP_ECO_WIRE_SCALE)
   set_wire_rc -signal -resistance [expr {$res * $scale}] -capacitance [expr {$cap * $scale}]

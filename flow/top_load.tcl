@@ -17,7 +17,8 @@ if {$repair_vt} {
 }
 
 proc design_settings {} {
-  source $::platform/setRC.tcl
+  # wire resistance and capacitance fitted to this level's extracted layout
+  source flow/rc_$::top.tcl
   # the kit gives M8 and M9 no resistance, which stops the grid analysis
   # (PSM-0021); these are the extraction rules' values, and no signal uses
   # either layer

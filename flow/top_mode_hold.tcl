@@ -25,8 +25,6 @@ if {$mode eq "shift"} {
   set_case_analysis 0 $gates
 }
 
-# clock wires as the tree stage estimated them (M5, not the platform's 51 ohm/um)
-set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set before {}
 foreach corner {slow fast} {

@@ -14,7 +14,6 @@ if {$stage eq "final"} {
 } elseif {[grt::have_routes]} {
   estimate_parasitics -global_routing
 } else {
-  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 
