@@ -1,5 +1,5 @@
-.PHONY: check-flat-timing check-clocks check-vt
-.PHONY: check-flat-timing-fault check-clocks-fault check-vt-fault
+.PHONY: check-flat-timing check-clocks check-vt clock-branches
+.PHONY: check-flat-timing-fault check-clocks-fault check-vt-fault clock-branches-fault
 
 STA ?= sta
 CHECKS_TIMING_DIR := build/checks_timing
@@ -102,6 +102,58 @@ check-clocks:
 	$(call timing_sessions,$(CLOCK_RESULTS))
 	$(call timing_summary,$(CLOCK_RESULTS),$@)
 
+# clk tree by branch on the top's final database, one corner a session
+# the sessions run one after another, since each holds the top's database
+# (4.3 GB at its peak on run top-final-12); the tables follow from all three,
+# and the skew at SS over the top's clk registers and the partitions' pins
+# must stay within the limit
+CLOCK_BRANCH_DIR ?= $(CHECKS_TIMING_DIR)/branches
+CLOCK_BRANCH_ODB ?= $(TOP_DIR)/final.odb
+CLOCK_BRANCH_SPEF ?= $(TOP_DIR)/final.spef
+CLOCK_BRANCH_SDC ?= flow/sdc/$(TOP)_func.sdc
+CLOCK_BRANCH_PART ?= $(PART)
+CLOCK_BRANCH_SKEW_LIMIT_PS ?= 50
+CLOCK_BRANCH_CORNERS := slow typical fast
+CLOCK_BRANCH_LIBS_slow ?= $(call top_view_libs,SS)
+CLOCK_BRANCH_LIBS_typical ?= $(call top_view_libs,TT)
+CLOCK_BRANCH_LIBS_fast ?= $(call top_view_libs,FF)
+CLOCK_BRANCH_PART_LIB_slow ?= $(TOP_PART_LIB)
+CLOCK_BRANCH_PART_LIB_typical ?= $(TOP_PART_TYPICAL_LIB)
+CLOCK_BRANCH_PART_LIB_fast ?= $(TOP_PART_FAST_LIB)
+
+# CORNER: one session, its result lines kept beside its log. A session that
+# stops before its count, or fails without a FAIL line, counts as failed.
+define clock_branch_session
+status=0; $(TIMING_RUN) env CLOCK_BRANCH_CORNER=$(1) CLOCK_BRANCH_PART=$(CLOCK_BRANCH_PART) \
+  CLOCK_BRANCH_LIBS="$(CLOCK_BRANCH_LIBS_$(1))" CLOCK_BRANCH_PART_LIB="$(CLOCK_BRANCH_PART_LIB_$(1))" \
+  CLOCK_BRANCH_ODB=$(CLOCK_BRANCH_ODB) CLOCK_BRANCH_SPEF=$(CLOCK_BRANCH_SPEF) CLOCK_BRANCH_SDC=$(CLOCK_BRANCH_SDC) \
+  CLOCK_BRANCH_HALO_UM=$(TOP_PART_HALO_UM) CLOCK_BRANCH_BAND_UM=$(TOP_BAND_UM) \
+  CLOCK_BRANCH_DATA=$(CLOCK_BRANCH_DIR)/$(1).tsv \
+  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/clock_branches.tcl \
+  >$(CLOCK_BRANCH_DIR)/$(1).log 2>&1 || status=$$?; \
+grep -E '^(PASS|FAIL|note:)' $(CLOCK_BRANCH_DIR)/$(1).log >$(CLOCK_BRANCH_DIR)/$(1).txt || true; \
+if ! grep -qE ' [0-9]+ passed, [0-9]+ failed$$' $(CLOCK_BRANCH_DIR)/$(1).log || \
+  { [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CLOCK_BRANCH_DIR)/$(1).txt; }; then \
+  echo "FAIL session/$(1): ended with status $$status, see $(CLOCK_BRANCH_DIR)/$(1).log" >>$(CLOCK_BRANCH_DIR)/$(1).txt; \
+fi;
+endef
+
+clock-branches:
+	@mkdir -p $(CLOCK_BRANCH_DIR)
+	@rm -f $(foreach corner,$(CLOCK_BRANCH_CORNERS),$(CLOCK_BRANCH_DIR)/$(corner).tsv $(CLOCK_BRANCH_DIR)/$(corner).txt)
+	@$(foreach corner,$(CLOCK_BRANCH_CORNERS),$(call clock_branch_session,$(corner)))
+	@status=0; python3 scripts/clock_branches.py --dir $(CLOCK_BRANCH_DIR) --corners $(CLOCK_BRANCH_CORNERS) \
+	  --limit-ps $(CLOCK_BRANCH_SKEW_LIMIT_PS) >$(CLOCK_BRANCH_DIR)/report.txt 2>&1 || status=$$?; \
+	  grep -vE '^(PASS|FAIL)' $(CLOCK_BRANCH_DIR)/report.txt || true; \
+	  grep -E '^(PASS|FAIL)' $(CLOCK_BRANCH_DIR)/report.txt >$(CLOCK_BRANCH_DIR)/tables.txt || true; \
+	  if ! grep -qE '^(PASS|FAIL) skew/slow' $(CLOCK_BRANCH_DIR)/tables.txt || \
+	    { [ $$status -ne 0 ] && ! grep -q '^FAIL' $(CLOCK_BRANCH_DIR)/tables.txt; }; then \
+	    echo "FAIL tables: ended with status $$status before the skew, see $(CLOCK_BRANCH_DIR)/report.txt" \
+	      >>$(CLOCK_BRANCH_DIR)/tables.txt; \
+	  fi
+	$(call timing_summary,$(foreach corner,$(CLOCK_BRANCH_CORNERS),$(CLOCK_BRANCH_DIR)/$(corner).txt) \
+	  $(CLOCK_BRANCH_DIR)/tables.txt,$@)
+
 # threshold mix of the top's own cells and every copy of the partition
 check-vt:
 	@mkdir -p $(CHECKS_TIMING_DIR)
@@ -157,6 +209,36 @@ check-clocks-fault:
 	    $(TIMING_CASE) CLOCKS_LEVEL=top TIMING_LIBS="$(PART_SEQ_LIBS)" $(TIMING_STA) scripts/clock_report.tcl); \
 	} >$(TIMING_FAULTS)/clocks.txt
 	$(call timing_summary,$(TIMING_FAULTS)/clocks.txt,$@)
+
+# a small top built from tests/cases, clean, with its west strip's registers
+# behind three more buffers, and with a strip's root net unrouted; the same
+# report runs on each, with the case's partition view at every corner
+CLOCK_BRANCH_CASES := $(TIMING_FAULTS)/branches
+CLOCK_BRANCH_CASE_BUILDS := clean late unrouted
+
+# CASE DATABASE: the report's settings for one case
+clock_branch_case = CLOCK_BRANCH_DIR=$(CLOCK_BRANCH_CASES)/$(1) CLOCK_BRANCH_ODB=$(CLOCK_BRANCH_CASES)/$(2).odb \
+  CLOCK_BRANCH_SPEF=$(CLOCK_BRANCH_CASES)/$(2).spef CLOCK_BRANCH_SDC=tests/cases/clock_branches.sdc \
+  CLOCK_BRANCH_PART=branch_case_part \
+  $(foreach corner,$(CLOCK_BRANCH_CORNERS),CLOCK_BRANCH_PART_LIB_$(corner)=tests/cases/clock_branches_part.lib)
+CLOCK_BRANCH_REPORT = $(MAKE) --no-print-directory -s -f $(firstword $(MAKEFILE_LIST)) clock-branches
+
+clock-branches-fault:
+	@mkdir -p $(CLOCK_BRANCH_CASES)
+	@for case in $(CLOCK_BRANCH_CASE_BUILDS); do \
+	  fault=; [ $$case = clean ] || fault=tests/cases/clock_branches_$$case.tcl; \
+	  CASE_NAME=$$case CASE_FAULT=$$fault CASE_OUT=$(CLOCK_BRANCH_CASES) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(OPENROAD) -no_init -no_splash -threads 1 -exit tests/cases/clock_branches_top.tcl \
+	    >$(CLOCK_BRANCH_CASES)/$$case.log 2>&1 || { tail -n 20 $(CLOCK_BRANCH_CASES)/$$case.log; exit 1; }; \
+	done
+	@{ $(call timing_case,branches_clean,,$(CLOCK_BRANCH_REPORT) $(call clock_branch_case,clean,clean)); \
+	  $(call timing_case,branches_skew,FAIL skew/slow,$(CLOCK_BRANCH_REPORT) $(call clock_branch_case,late,late)); \
+	  $(call timing_case,branches_unrouted,FAIL wire/slow,\
+	    $(CLOCK_BRANCH_REPORT) $(call clock_branch_case,unrouted,unrouted)); \
+	  $(call timing_case,branches_missing,FAIL inputs/slow,\
+	    $(CLOCK_BRANCH_REPORT) $(call clock_branch_case,missing,clean) CLOCK_BRANCH_SPEF=$(CLOCK_BRANCH_CASES)/absent.spef); \
+	} >$(TIMING_FAULTS)/branches.txt
+	$(call timing_summary,$(TIMING_FAULTS)/branches.txt,$@)
 
 check-vt-fault:
 	@mkdir -p $(TIMING_FAULTS)
