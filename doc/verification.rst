@@ -344,6 +344,39 @@ placed partition.
      - Insertion and skew of each clock at both levels, and the slew at
        every clock-tree pin within the SDC's or the kit's limit.
      - a clock-path slew limit below the tree's
+   * - ``clock-branches``
+     - The skew at SS over every ``clk`` register of the top and every
+       partition's registers at most ``CLOCK_BRANCH_SKEW_LIMIT_PS`` (50 ps),
+       with tables by branch at SS, TT and FF on the top's final database,
+       one corner a session. It is not run by ``make signoff``.
+     - three more buffers ahead of a small top's west strip, a strip's root
+       net left unrouted, a missing SPEF
    * - ``check-vt``
      - SLVT at most 35% of the top's own cells and eight partitions.
      - a netlist over the cap
+
+Clock branches
+~~~~~~~~~~~~~~
+
+The report divides the ``clk`` tree into fourteen branches. These are the
+registers of the west strip, the east strip, the north trunk, the middle
+channel, the south trunk and the south strip, and the ``clk`` pin of each
+partition. A register belongs to the strip whose root net
+(``clknet_region_*``) lies on its clock path, or to the strip where it
+stands if no such net does. The tree stage builds one tree for the whole
+south strip, so the registers of that tree within the halo and the
+placement band below the south row (3.24 um) form the south trunk.
+
+Each sink is taken at the arrival of its active edge, midway between the
+early and the late arrival, as the tree stage measures it. A partition's
+registers are taken at its ``clk`` pin plus the latest insertion of its
+timing view, which is what the tree stage balances. For every branch the
+report gives the arrival at its sinks (min, mean, max and skew), the cells
+on the path from the ``clk`` port with their masters, and the routed wire
+on that path, measured along each net's own route from the driver's pin to
+the load's. It compares each branch's mean with the overall mean at SS and
+at FF and names the branch and the clock gate that move furthest between
+the two. A session also fails where a tree net has no parasitics or no
+routed path to its load, where a tree cell has no timing view, or where a
+partition pin takes no clock. On run top-final-12 the report fails with
+92.7 ps at SS.
