@@ -352,7 +352,7 @@ proc hops_to {net} {
 }
 
 # arrivals
-# the sign-off helper takes each register's active edge, midway between its
+# sign-off's clock arrival takes each register's active edge, midway between its
 # early and late arrival, and leaves clock gates and the partitions out
 set latencies [::clock_arrival::latencies [list $part]]
 set measured {}
