@@ -147,6 +147,9 @@ include flow/checks_layout.mk
 include flow/checks_sim.mk
 include flow/checks_timing.mk
 
+# wire resistance and capacitance fitted to extraction, one file a level
+include flow/wire_rc.mk
+
 # bump feed points for the top's drop analysis, from its power grid
 TOP_BUMPS := signoff/pni_top.power.toml
 .PHONY: top-bumps signoff

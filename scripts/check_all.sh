@@ -91,6 +91,8 @@ step part_floorplan floorplan build/pni_part/3_place.odb part flow/pni_part.mk
 step_fails part_floorplan_fault "FAIL pin_sides" floorplan_fault
 step xcheck scripts/xcheck.sh "$out/xcheck"
 step_fails xcheck_fault "XCHECK FAIL" xcheck_fault
+step wire_rc_case make wire-rc-test
+step wire_rc_case_fault make wire-rc-test-fault
 
 step part_function wait $part_function
 cat "$out/signoff_part_function.log"
