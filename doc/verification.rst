@@ -288,8 +288,8 @@ checks these itself. Each check prints a PASS or FAIL line per item, exits
 non-zero on a miss, and has planted faults that it must report, run by the
 same target with ``-fault`` appended (``-planted`` for the three
 simulation targets). ``make signoff`` runs them all after the sign-off
-command; CI runs the four-state check and the floorplan check on the
-placed partition.
+command; CI runs the four-state check, the floorplan check on the
+placed partition and the wire fit's synthetic case.
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +347,7 @@ placed partition.
    * - ``check-vt``
      - SLVT at most 35% of the top's own cells and eight partitions.
      - a netlist over the cap
+   * - ``wire-rc-test`` (CI)
+     - The wire fit of ``make wire-rc`` gives back the layer, via and wire
+       figures planted in 300 synthetic nets, each within 0.01%.
+     - an unparsed line in the extracted SPEF, a routed net missing from it

@@ -439,6 +439,9 @@ Records:
   each repair session writes again, and a fourth round stopped by memory.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
+* ``wire-rc-1.rst``: each level's wire figures fitted to the extraction of
+  part-final-5 and top-final-12, and the placement and global-route
+  estimates before and after.
 * ``top-place-1.rst``: the first top placement, and why the phase logic is
   not fenced into the middle channel.
 * ``part-place-1.rst``: the two-engine partition misses by 86 ps in the first

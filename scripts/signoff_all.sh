@@ -42,12 +42,12 @@ step signoff_pni_part wait $part_signoff
 
 # project checks, each with its planted fault
 for target in check-floorplan-final check-chains check-flat-timing check-clocks check-vt \
-              check-scan-shift check-mbist-gates mbist-power check-ir-load; do
+              check-scan-shift check-mbist-gates mbist-power check-ir-load wire-rc-test; do
   step "$target" make "$target" NUM_THREADS="$threads"
 done
 for target in check-floorplan-final-fault check-chains-fault check-flat-timing-fault \
               check-clocks-fault check-vt-fault check-scan-shift-planted check-mbist-gates-planted mbist-power-planted \
-              check-ir-load-fault; do
+              check-ir-load-fault wire-rc-test-fault; do
   step "$target" make "$target" NUM_THREADS="$threads"
 done
 

@@ -52,10 +52,11 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: sign-off function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through placement with its checks, `signoff --early` on both levels, the floorplan check and the four-state check, each also on a planted fault |
+| `make check` | the test command: sign-off function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through placement with its checks, `signoff --early` on both levels, the floorplan check, the four-state check and the wire fit's synthetic case, each also on a planted fault |
 | `make part-final` | the partition to GDS, with its views for the top (LEF, Liberty per corner) |
 | `make top-final top-views` | the top to GDS, with its hand-off views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
+| `make wire-rc WIRE_RC_PART_RUN=... WIRE_RC_TOP_RUN=...` | fits each level's wire resistance and capacitance to its final database's extraction and writes `flow/rc_pni_part.tcl` and `flow/rc_pni_top.tcl` (run wire-rc-1) |
 
 `make signoff` runs through to GDS on both levels: top-final-9's global route, which top-final-12 takes, met the gate of 5% of the period that the flow sets before the detailed route (+2.5 ps at SS). `make top-final` runs the three ECO rounds on the extracted layout (`make top-eco` alone) and finishes from the third one's route. top-final-12 is the last of three runs, each made from the one before's route with the flow of its own commit: top-final-10 ran the first two rounds (5ad6c00), top-final-11 the second again (49e8492) and top-final-12 the third (d2d804e). top-final-9 ran its detailed route at 14 threads, the ECO routes ran at 8 to 12, and every other stage ran at 4 or 8, as the records say. Each ECO repair session writes the global route's guides to its database again on top of those that it read, so top-final-12's third round's routing session needed 37 GB. Commits 64ac5b7 and 8d65964 drop the repeats before each ECO session and the finishing stage save: the finishing stage, run again on top-final-12's route, dropped 79,511,925 of them and wrote the final database in 811 MB instead of 2.96 GB, with the same netlist, SPEF and GDS. The ECO sessions' part has been run on one repair session only, not yet on a whole round and its route (`runs/top-final-12.rst`).
 
