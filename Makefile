@@ -150,6 +150,9 @@ include flow/checks_timing.mk
 # hand-off sets of both levels, from their final databases
 include flow/handoff.mk
 
+# wire resistance and capacitance fitted to extraction, one file a level
+include flow/wire_rc.mk
+
 # bump feed points for the top's drop analysis, from its power grid
 TOP_BUMPS := signoff/pni_top.power.toml
 .PHONY: top-bumps signoff
