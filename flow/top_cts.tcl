@@ -25,37 +25,6 @@ foreach iterm $part_pins {
   $iterm disconnect
 }
 
-# clock gates
-# the tree builder moves each clock gate to the middle of its registers, after
-# its strip has been chosen here by its place: in top-final-6 it took one from
-# the south strip to the middle channel, 106 um, and the south strip's tree
-# then fed it over a branch of 140 um (483 ps of slew once routed), so the
-# gates go to their registers first
-set gates_moved 0
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set x_sum 0
-  set y_sum 0
-  set count 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      incr x_sum $x
-      incr y_sum $y
-      incr count
-    }
-  }
-  if {$count > 0} {
-    $inst setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
-    $inst setPlacementStatus PLACED
-    incr gates_moved
-  }
-}
-detailed_placement
-puts "clock gates: $gates_moved moved to their registers"
-
 # regions
 # the top's registers stand in strips around the partitions, which a single
 # H-tree spans with branches 110 um long over a partition row (top-final-3:
@@ -75,7 +44,22 @@ set column_lefts [lsort -integer -unique [lmap box $part_boxes {$box xMin}]]
 set column_rights [lsort -integer -unique [lmap box $part_boxes {$box xMax}]]
 set center_x [expr {([lindex $column_rights 1] + [lindex $column_lefts 2]) / 2}]
 
-proc region_of {x y} {
+# the strips that run the die's width (south, middle, north) are cut at the
+# column channels into one region a column: a single tree over the south
+# strip of top-final-12 reached its registers through 156 to 406 um of wire
+# below a shared root, 92.7 ps apart at SS
+proc column_of {x} {
+  global column_rights
+  set column 0
+  foreach right [lrange $column_rights 0 end-1] {
+    if {$x > $right} {
+      incr column
+    }
+  }
+  return $column
+}
+
+proc strip_of {x y} {
   global west_edge east_edge south_edge north_edge middle_low middle_high
   if {$x < $west_edge} {
     return west
@@ -92,6 +76,75 @@ proc region_of {x y} {
   }
   return [expr {$y - $middle_high < $north_edge - $y ? "middle" : "north"}]
 }
+
+proc region_of {x y} {
+  set strip [strip_of $x $y]
+  if {$strip in {west east}} {
+    return $strip
+  }
+  return ${strip}_[column_of $x]
+}
+
+# clock gates
+# a gate whose registers lie in more than one region gets a copy for each
+# further region, on the same clock, enable and test enable: in top-final-12
+# one gate in the middle channel clocked 59 of its 123 registers in the south
+# strip over 203 um of wire, and that branch moved 29 ps against the rest
+# between SS and FF. Each gate then goes to the middle of its own registers,
+# since the tree builder moves it there anyway once its region is chosen (in
+# top-final-6 it took one 106 um from the south strip to the middle channel,
+# and the south strip's tree fed it over a branch of 140 um)
+set gates_split 0
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set groups {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend groups [region_of $x $y] $iterm
+    }
+  }
+  set regions [lsort -command {apply {{a b} {
+    upvar groups groups
+    expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
+  }}} [dict keys $groups]]
+  set gates [list $inst [dict get $groups [lindex $regions 0]]]
+  foreach region [lrange $regions 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$region]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block [$inst getName]_${region}_gclk]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    foreach iterm [dict get $groups $region] {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend gates $copy [dict get $groups $region]
+    incr gates_split
+  }
+  foreach {gate loads} $gates {
+    set x_sum 0
+    set y_sum 0
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      incr x_sum $x
+      incr y_sum $y
+    }
+    set count [llength $loads]
+    if {$count > 0} {
+      $gate setLocation [expr {$x_sum / $count}] [expr {$y_sum / $count}]
+      $gate setPlacementStatus PLACED
+      incr gates_moved
+    }
+  }
+}
+detailed_placement
+puts "clock gates: $gates_split copies for further regions, $gates_moved moved to their registers"
 
 set region_sinks {}
 foreach iterm [$clock_net getITerms] {
@@ -162,12 +215,12 @@ dict for {name iterms} $region_sinks {
   }
   set x [expr {$x_sum / [llength $iterms]}]
   set y [expr {$y_sum / [llength $iterms]}]
-  switch $name {
-    middle {
+  switch -glob $name {
+    middle_* {
       set points [list [list $center_x $middle_y] [list $x $middle_y] [list $x $y]]
       set source $hub
     }
-    north {
+    north_* {
       set points [list [list $center_x $middle_y] [list $center_x $y] [list $x $y]]
       set source $hub
     }

@@ -330,7 +330,7 @@ if {$step eq "clock"} {
       set gate ""
       set key ""
       while {[llength [$net getBTerms]] == 0} {
-        if {[regexp {^clknet_region_[a-z_]+$} [$net getName]]} {
+        if {[regexp {^clknet_region_[a-z0-9_]+$} [$net getName]]} {
           set key [$net getName]
           break
         }
