@@ -2,7 +2,7 @@
 
 Kestrel-PNI is the phase-noise and IQ impairment injector of one RF channel of a vector signal generator's baseband ASIC. It rotates a stream of eight complex 16-bit samples per clock (8 GS/s at 1.0 GHz) by a synthesized phase-noise phase (a sum of 512 software-loaded tones) plus an NCO frequency shift, then applies a 2x2 gain and phase imbalance matrix, a DC offset and saturation, with a fixed latency of 12 core cycles. It is built in ASAP7 for 1.0 GHz at the slow corner, as a top level (`pni_top`) holding eight copies of one hardened partition (`pni_part`), with full scan and March C- memory BIST through an IEEE 1149.1 TAP.
 
-![routed partition](runs/images/pni_part_final.png)
+![placement of the top, run top-final-12](runs/images/pni_top_final_12_placement.png)
 
 The design is **not signed off**. The open items stand in `signoff/pending`, each with its figure, and in the table below. The RTL is frozen (see `doc/specification.rst`, Status).
 
