@@ -341,9 +341,12 @@ TOP_ROUTE_CLOCK_LAYERS := M4-M7
 # 5% of the period; a run that routes past it to see its layout says so in
 # its record
 TOP_GRT_SETUP_GATE_PS ?= 50
+# ports whose case analysis the slew repair lifts from global route on, so
+# that it sees the nets that they hold constant
+TOP_SLEW_FREE_PORTS := scan_en test_mode
 TOP_ROUTE_SETTINGS = TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" TOP_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) \
   TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) TOP_ROUTE_SDC=$(TOP_ROUTE_SDC) \
-  $(TOP_HOLD)
+  TOP_SLEW_FREE_PORTS="$(TOP_SLEW_FREE_PORTS)" $(TOP_HOLD)
 
 top-route: $(TOP_DIR)/5_2_route.odb
 
@@ -428,8 +431,9 @@ TOP_ECO_STAGES := 5_3_eco_tree 5_4_eco_clock 5_5_eco_func 5_6_eco_shift 5_7_eco_
 TOP_ECO_ROUTES := 5_9_eco_route 5_14_eco2_route 5_19_eco3_route
 # ports whose case analysis a round's slew repair lifts, so that it sees the
 # nets that they hold constant
-TOP_ECO_SLEW_FREE_PORTS_5_10_eco2_func := scan_en test_mode
-TOP_ECO_SLEW_FREE_PORTS_5_15_eco3_func := scan_en test_mode
+TOP_ECO_SLEW_FREE_PORTS_5_5_eco_func := $(TOP_SLEW_FREE_PORTS)
+TOP_ECO_SLEW_FREE_PORTS_5_10_eco2_func := $(TOP_SLEW_FREE_PORTS)
+TOP_ECO_SLEW_FREE_PORTS_5_15_eco3_func := $(TOP_SLEW_FREE_PORTS)
 # the factor on the fitted resistance and capacitance per micron for the nets
 # that a functional session adds or changes: the 90th percentile of extracted
 # over fitted estimate for the top's nets of 100 to 150 um (top-final-12). The

@@ -572,7 +572,8 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -
 # setup only in the functional mode, since the test modes run at 10 ns
 set setup_miss [expr {$mode eq "func" && [worst_slack -max] < $::env(TOP_ECO_SETUP_MARGIN_PS)}]
 set hold_miss [expr {[worst_slack -min] < 0}]
-set slew_miss [expr {$mode eq "func" && [sta::max_slew_violation_count] > 0}]
+set slew_miss [expr {$mode eq "func" &&
+  [with_ports_free $mode $::env(TOP_ECO_SLEW_FREE_PORTS) {sta::max_slew_violation_count}] > 0}]
 set cells_before [llength [$block getInsts]]
 if {$setup_miss || $hold_miss || $slew_miss} {
   # every placed cell keeps its place, and only new and resized cells are
@@ -591,26 +592,12 @@ if {$setup_miss || $hold_miss || $slew_miss} {
   global_route -start_incremental
   # the margin is for nets that come out longer once routed than their
   # estimate: top-final-8 left 343 pins over the limit after the ECO route
-  # The resizer passes over nets that the mode holds constant, and sign-off
-  # reads their slew all the same: 250 of the 286 pins over the limit on
-  # top-final-10's first ECO route were scan enable pins. The ports named in
-  # the setting are freed for the slew repair (on that route, 129 nets found
-  # where 50 were with them held).
+  # the ports named in the setting are freed for the slew repair (on
+  # top-final-10's first ECO route, 129 nets found where 50 were with them
+  # held)
   if {$slew_miss} {
-    set file [open flow/sdc/${top}_$mode.sdc]
-    set text [read $file]
-    close $file
-    set held {}
-    foreach name $::env(TOP_ECO_SLEW_FREE_PORTS) {
-      if {![regexp -line "^set_case_analysis (\\S+) \\\[get_ports $name\\\]" $text -> value]} {
-        error "the $mode constraints hold no case analysis on $name"
-      }
-      lappend held [get_ports $name] $value
-      unset_case_analysis [get_ports $name]
-    }
-    repair_design -slew_margin 10 -cap_margin 10
-    foreach {port value} $held {
-      set_case_analysis $value $port
+    with_ports_free $mode $::env(TOP_ECO_SLEW_FREE_PORTS) {
+      repair_design -slew_margin 10 -cap_margin 10
     }
   }
   # SLVT for the setup repair alone, as in the partition's repair after its

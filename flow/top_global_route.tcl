@@ -93,12 +93,19 @@ proc reroute {} {
   return $overflow
 }
 
-# repair on the routed estimate, only where the tree's stage left a miss
+# repair on the routed estimate, only where the tree's stage left a miss;
+# slew is judged and repaired with the scan enable and test mode ports free,
+# since the tree's stage left 30 scan enable pins of top-final-13 at up to
+# 535 ps here
 set cells_before [llength [$block getInsts]]
 set rounds 0
-if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(TOP_HOLD_MARGIN_PS) / 2.0} {
+set free_ports $::env(TOP_SLEW_FREE_PORTS)
+set slew_misses [with_ports_free func $free_ports {sta::max_slew_violation_count}]
+if {[worst_slack -max] < 0 || [worst_slack -min] < $::env(TOP_HOLD_MARGIN_PS) / 2.0 || $slew_misses > 0} {
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  with_ports_free func $free_ports {
+    repair_design -slew_margin 10 -cap_margin 10
+  }
   # no buffer removal: the port buffers stay for the integrator, and the
   # incremental reroute stopped on the first move of this repair with an
   # edge's usage wrapped below zero ([ERROR GRT-0228] usage=65534); without
@@ -146,6 +153,8 @@ foreach corner {slow fast} {
 }
 puts $file "cells_added $repaired"
 puts $file "rounds_after_reroute $rounds"
+puts $file "slew_pins_before $slew_misses"
+puts $file "slew_pins_after [with_ports_free func $free_ports {sta::max_slew_violation_count}]"
 close $file
 
 # detailed routing starts only on a clean route with setup within the
