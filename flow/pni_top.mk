@@ -351,7 +351,7 @@ TOP_ROUTE_SETTINGS = TOP_ROUTE_ADJUSTMENT="$(TOP_ROUTE_ADJUSTMENT)" TOP_ROUTE_IT
 top-route: $(TOP_DIR)/5_2_route.odb
 
 $(TOP_DIR)/stamps/5_1_grt.stamp: $(TOP_DIR)/4_3_capture.odb
-$(TOP_DIR)/stamps/5_1_grt.stamp: STAGE_INPUTS = flow/top_global_route.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
+$(TOP_DIR)/stamps/5_1_grt.stamp: STAGE_INPUTS = flow/top_global_route.tcl flow/top_case.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
   $(TOP_SDC) $(TOP_DIR)/4_3_capture.odb
 $(TOP_DIR)/stamps/5_1_grt.stamp: STAGE_SETTINGS = $(TOP_ROUTE_SETTINGS) TOP_GRT_SETUP_GATE_PS=$(TOP_GRT_SETUP_GATE_PS) \
   $(TOP_CORNERS)
@@ -476,7 +476,7 @@ endef
 # stage: its stamp, from the stage before it, and its database
 define top_eco_stage
 $(TOP_DIR)/stamps/$(1).stamp: $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
-$(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl flow/top_guides.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
+$(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl flow/top_guides.tcl flow/top_case.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
   $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS) \
   TOP_ECO_SLEW_FREE_PORTS="$(TOP_ECO_SLEW_FREE_PORTS_$(1))" TOP_ECO_WIRE_SCALE="$(TOP_ECO_WIRE_SCALE_$(1))" \

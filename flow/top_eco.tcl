@@ -1,4 +1,5 @@
 source flow/top_corners.tcl
+source flow/top_case.tcl
 open_stage $::env(TOP_ECO_FROM)
 set ::clock_tree_built 1
 set step $::env(TOP_ECO_STEP)
