@@ -1514,6 +1514,20 @@ module pni_tb;
     end
     reg_check(tone_addr(BROADCAST, ENGINES - 1, 63, AMP_FIELD));
 
+    // staged phase merged in every partition, a word and then its complement
+    value = $urandom();
+    for (int i = 0; i < 2; i++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        int t;
+        t = $urandom_range(TONES - 1);
+        reg_write(tone_addr(BROADCAST, e, t, STAGED_FIELD), value);
+        reg_write(tone_addr(BROADCAST, e, t, FREQ_FIELD), $urandom());
+        for (int p = 0; p < PARTITIONS; p++)
+          reg_check(tone_addr(p, e, t, PHASE_FIELD));
+      end
+      value = ~value;
+    end
+
     // unmapped and misaligned addresses
     bad = '{16'h0001, 16'h0002, 16'h0003, 16'h0009, 16'h000E, 16'h001C, 16'h0020, 16'h0100, 16'h3FFC,
             16'h4000 + 16'(ENGINES) * 16'h0400, 16'h8000 + 16'(ENGINES) * 16'h0400 + 16'h03FC,
