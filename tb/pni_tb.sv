@@ -853,6 +853,21 @@ module pni_tb;
       fail($sformatf("MBIST_STATUS low %0d bits 0x%016h, expected 0x%016h", length, value & mask, want & mask));
   endtask
 
+  // The first scan ends on a 1, so that the second shows Capture-DR loading 0 and not the bit left by the shift.
+  task automatic tap_check_bypass(input logic [3:0] code);
+    logic [63:0] data_in;
+    logic [63:0] value;
+    tap_write_ir(code);
+    for (int scan = 0; scan < 2; scan++) begin
+      data_in = {$urandom(), $urandom()};
+      data_in[15] = 1'b1;
+      tap_scan_dr(16, data_in, value);
+      if (value[0] !== 1'b0 || value[15:1] !== data_in[14:0])
+        fail($sformatf("bypass scan %0d with IR 0b%04b shifted 0x%04h for 0x%04h", scan, code, value[15:0],
+                       data_in[15:0]));
+    end
+  endtask
+
   task automatic tap_wait_edge(input longint at_edge);
     while (cyc < at_edge)
       tap_move(1'b0);
@@ -2075,8 +2090,6 @@ module pni_tb;
   endtask
 
   task automatic test_mbist();
-    logic [63:0] value;
-    logic [63:0] shifted;
     longint start;
     longint second;
     power_on(40.0);
@@ -2090,15 +2103,9 @@ module pni_tb;
     // identification and bypass
     tap_to_idle();
     tap_check_idcode();
-    tap_write_ir(IR_BYPASS);
-    value = {$urandom(), $urandom()};
-    tap_scan_dr(24, value, shifted);
-    if (shifted[0] !== 1'b0 || shifted[23:1] !== value[22:0])
-      fail($sformatf("BYPASS shifted 0x%06h for 0x%06h", shifted[23:0], value[23:0]));
-    tap_write_ir(4'b0101);
-    tap_scan_dr(16, value, shifted);
-    tap_write_ir(4'b0000);
-    tap_scan_dr(16, value, shifted);
+    tap_check_bypass(IR_BYPASS);
+    tap_check_bypass(4'b0101);
+    tap_check_bypass(4'b0000);
     tap_to_idle();
     tap_check_idcode();
     tap_write_ir(IR_MBIST_STATUS);
