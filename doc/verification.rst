@@ -153,8 +153,10 @@ simulator adds ``+period_ns=1``.
    * - ``regmap``
      - Reset value and read-back of every register and of the lane registers
        of every partition and the broadcast window, read-only registers and
-       the read-only bit of APPLY, tables with the engines stopped, DECERR
-       for unmapped and misaligned addresses, SLVERR for every strobe other
+       the read-only bit of APPLY, tables with the engines stopped, a staged
+       word and then its complement merged through the broadcast window and
+       read back as PHASE in every partition, DECERR for unmapped and
+       misaligned addresses, SLVERR for every strobe other
        than 0xF, AW before W, W before AW, a read and a write waiting
        together, back-pressure on B and R with an access waiting behind it,
        and a passed APPLY target.
@@ -183,8 +185,10 @@ simulator adds ``+period_ns=1``.
        one is taken from A+3 and within 12 ``aclk`` cycles of E, registers
        hold their reset values and the first beat is the one at E+5.
    * - ``mbist``
-     - IDCODE, BYPASS, other codes as bypass, Test-Logic-Reset by five
-       cycles of ``tms`` high, MBIST_START refused while ``rst_n`` is low, a
+     - IDCODE, BYPASS and two other codes as bypass, each scanned twice in
+       a row with the first scan ending on a 1, so that the second shows
+       the 0 loaded at Capture-DR, Test-Logic-Reset by five cycles of
+       ``tms`` high, MBIST_START refused while ``rst_n`` is low, a
        test with the engines stopped during which a table read waits, a
        test with the engines running during which ``trst_n`` and a second
        start do not disturb it, MBIST_STATUS 0 while running and done
@@ -241,43 +245,137 @@ Known weaknesses
 * ``scan_en``, ``test_mode`` and ``scan_out`` are not exercised, because
   ``scan_out`` differs between the RTL and the netlist.
 * Reset pulses shorter than the minimum are not applied.
+* A mutant that changes only a partition's pins, and nothing at the top's
+  ports, cannot fail the bench, since the partition has no bench of its own.
 * The three clocks keep nearly fixed ratios, so crossings see the phases
   that the slow drift of ``aclk`` and ``tck`` reaches.
 
 Surviving mutants
 -----------------
 
-Sign-off's mutant check passes at both levels on the RTL of commit
+Sign-off's mutant check passed at both levels on the RTL of commit
 496c7ea (partition, run part-final-5), 2349d0a (top, runs top-final-2
 and top-final-3), ccf5c3c (top, run top-final-5), 3996da0 (top, run
-top-final-6) and 1444570 (top, run top-final-8), with the survivors below.
-The top's runs left the four in ``pni_engine``, ``pni_tap`` and
-``pni_mbist_ctl`` (top-final-5, top-final-6 and top-final-8 each drew the
-same three of them), and the partition's run
-the two in ``pni_part``. Each needs a better test rather than a change of the
-design. The mutants are drawn at random, so a run lists the ones it drew.
+top-final-6) and 1444570 (top, run top-final-8), and those runs left the
+six mutants below alive. The top's draw is made on the flattened design,
+so a mutant of a partition module lies in ``g_part[0]`` alone, while the
+partition's draw changes all eight copies. Each mutant was also planted in
+a copy of the RTL of commit 1444570, and the twelve runs were repeated on
+it with the bench before and after commits 3b154a4 and 1a37cb8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 22 46
+
+   * - mutant
+     - drawn in
+     - outcome
+   * - ``pni_engine`` ``s3_staged[8]`` stuck at 0
+     - top-final-2, top-final-3
+     - Killed by ``regmap`` since commit 3b154a4. On RTL 1444570 the
+       earlier bench also fails on it, because two of its merges read back
+       through the broadcast window happen to hold bit 8.
+   * - ``pni_tap`` bypass capture state inverted
+     - every top run
+     - Killed by ``mbist`` since commit 1a37cb8. The inverted bit makes the
+       compare match Capture-IR, so the bypass flop keeps the last bit
+       shifted into it.
+   * - ``pni_mbist_ctl`` status kept through a core reset
+     - every top run
+     - Equivalent at the ports.
+   * - ``pni_engine`` read enable stuck on
+     - every top run
+     - Equivalent at the ports.
+   * - ``pni_part`` ``last_pipe`` reset value 0x04
+     - part-final-5
+     - Equivalent at the top's ports.
+   * - ``pni_part`` ``phase_strobe`` without its reset
+     - part-final-5
+     - Equivalent at the top's ports.
+
+No test is written for the equivalent mutants, since no port or register
+can show them in any run:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - mutant
-     - why no run fails
-   * - ``pni_engine`` ``s3_staged[8]`` stuck at 0
-     - the staged phase is only seen through the sine, which reads bits
-       31:16; a read of PHASE after the merge would show it
-   * - ``pni_tap`` bypass capture state inverted
-     - no run shifts the bypass register straight after Capture-DR with a
-       pattern that shows the captured 0
+     - why no port shows it
    * - ``pni_mbist_ctl`` status kept through a core reset
-     - the status follows the partitions' flags, which the reset clears, a
-       few cycles later; the TAP reads it only after its synchronizers
+     - The status follows the done and fail registers beside the
+       partitions, which the core reset clears at the first ``clk`` edge
+       after ``rst_n`` falls, so the mutant clears the status one edge
+       later than the design. The TAP's status synchronizer is held in
+       reset by ``rst_n`` from the instant it falls until two ``tck`` edges
+       after it rises, so no capture can see that cycle.
    * - ``pni_engine`` read enable stuck on
-     - it only reads the two-port memory while idle, and nothing uses the
-       data
-   * - ``pni_part`` frame-end flag pipeline reset value, strobe reset
-     - a spurious strobe right after reset carries a zero partial phase,
-       which equals the true one
+     - With the engines stopped the two-port macro then reads the held
+       tone's word in every cycle. Each user of the read data is qualified
+       by a flag that is set only after a cycle in which the design reads
+       the macro as well: the term by the tone flag, the table answer by
+       the take flag, the write-back by its write enable and the March C-
+       compare by its own read flag, while the wrapper gives the macro to
+       the BIST. Only the macro's pins and its power change.
+   * - ``pni_part`` ``last_pipe`` reset value 0x04
+     - A partition with the mutant strobes once a few edges after its
+       reset ends, with the accumulator still at its reset value of 0. The
+       phase path takes a frame value only when all eight strobes are high
+       together. In the top's draw partition 0 strobes alone and is
+       ignored. In the partition's draw all eight strobe together, and 0 is
+       loaded into both frame registers, which the core reset has already
+       cleared.
+   * - ``pni_part`` ``phase_strobe`` without its reset
+     - For one edge after the partition's reset falls the strobe still
+       takes the accumulator's frame-end flag, which is held at 0 after
+       that. The partition's reset is the core reset five edges later, so
+       the top's strobe registers and the phase path are already held in
+       reset by then.
+
+On the copies with these four mutants, every output port of ``pni_top``
+took the same values at the same instants as on the real RTL in all twelve
+runs. The mutated signal itself differed in those runs, except for
+``phase_strobe`` without its reset, since no run has a core reset reach the
+partitions in the cycle before a strobe.
+
+Sign-off's function checks were run at both levels on commit 7741206,
+before the two tests, and on commit 1a37cb8, with the RTL of commit
+1444570. Both levels drew the same mutants in both runs, and the bench,
+coverage and mutants checks passed in all four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 18 18 34
+
+   * - level
+     - commit
+     - mutants caught
+     - control mutants caught
+     - survivors
+   * - top
+     - 7741206
+     - 27 of 30
+     - 20 of 20
+     - bypass capture, MBIST status, read enable
+   * - top
+     - 1a37cb8
+     - 28 of 30
+     - 20 of 20
+     - MBIST status, read enable
+   * - partition
+     - 7741206
+     - 29 of 30
+     - 19 of 20
+     - ``last_pipe`` reset value, ``phase_strobe`` reset
+   * - partition
+     - 1a37cb8
+     - 29 of 30
+     - 19 of 20
+     - ``last_pipe`` reset value, ``phase_strobe`` reset
+
+The top's draw also holds ``s3_staged[8]`` stuck at 0, which ``regmap``
+catches in both runs, and the bypass capture mutant, which ``mbist``
+catches on commit 1a37cb8.
 
 Project checks
 --------------
