@@ -853,6 +853,21 @@ module pni_tb;
       fail($sformatf("MBIST_STATUS low %0d bits 0x%016h, expected 0x%016h", length, value & mask, want & mask));
   endtask
 
+  // The first scan ends on a 1, so that the second shows Capture-DR loading 0 and not the bit left by the shift.
+  task automatic tap_check_bypass(input logic [3:0] code);
+    logic [63:0] data_in;
+    logic [63:0] value;
+    tap_write_ir(code);
+    for (int scan = 0; scan < 2; scan++) begin
+      data_in = {$urandom(), $urandom()};
+      data_in[15] = 1'b1;
+      tap_scan_dr(16, data_in, value);
+      if (value[0] !== 1'b0 || value[15:1] !== data_in[14:0])
+        fail($sformatf("bypass scan %0d with IR 0b%04b shifted 0x%04h for 0x%04h", scan, code, value[15:0],
+                       data_in[15:0]));
+    end
+  endtask
+
   task automatic tap_wait_edge(input longint at_edge);
     while (cyc < at_edge)
       tap_move(1'b0);
@@ -1514,6 +1529,20 @@ module pni_tb;
     end
     reg_check(tone_addr(BROADCAST, ENGINES - 1, 63, AMP_FIELD));
 
+    // staged phase merged in every partition, a word and then its complement
+    value = $urandom();
+    for (int i = 0; i < 2; i++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        int t;
+        t = $urandom_range(TONES - 1);
+        reg_write(tone_addr(BROADCAST, e, t, STAGED_FIELD), value);
+        reg_write(tone_addr(BROADCAST, e, t, FREQ_FIELD), $urandom());
+        for (int p = 0; p < PARTITIONS; p++)
+          reg_check(tone_addr(p, e, t, PHASE_FIELD));
+      end
+      value = ~value;
+    end
+
     // unmapped and misaligned addresses
     bad = '{16'h0001, 16'h0002, 16'h0003, 16'h0009, 16'h000E, 16'h001C, 16'h0020, 16'h0100, 16'h3FFC,
             16'h4000 + 16'(ENGINES) * 16'h0400, 16'h8000 + 16'(ENGINES) * 16'h0400 + 16'h03FC,
@@ -2061,8 +2090,6 @@ module pni_tb;
   endtask
 
   task automatic test_mbist();
-    logic [63:0] value;
-    logic [63:0] shifted;
     longint start;
     longint second;
     power_on(40.0);
@@ -2076,15 +2103,9 @@ module pni_tb;
     // identification and bypass
     tap_to_idle();
     tap_check_idcode();
-    tap_write_ir(IR_BYPASS);
-    value = {$urandom(), $urandom()};
-    tap_scan_dr(24, value, shifted);
-    if (shifted[0] !== 1'b0 || shifted[23:1] !== value[22:0])
-      fail($sformatf("BYPASS shifted 0x%06h for 0x%06h", shifted[23:0], value[23:0]));
-    tap_write_ir(4'b0101);
-    tap_scan_dr(16, value, shifted);
-    tap_write_ir(4'b0000);
-    tap_scan_dr(16, value, shifted);
+    tap_check_bypass(IR_BYPASS);
+    tap_check_bypass(4'b0101);
+    tap_check_bypass(4'b0000);
     tap_to_idle();
     tap_check_idcode();
     tap_write_ir(IR_MBIST_STATUS);
