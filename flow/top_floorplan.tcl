@@ -1,15 +1,85 @@
 source flow/top_load.tcl
 
 read_lef $::env(TOP_TECH_LEF)
-foreach lef [concat $::env(TOP_CELL_LEFS) $::env(TOP_PART_LEF)] {
+foreach lef $::env(TOP_CELL_LEFS) {
   read_lef $lef
 }
+
+# partition abstract
+# the global router also takes the capacity of the layer above each
+# obstruction of a block master, so the abstract's M6 cover left the top no M7
+# over the partitions. The cover is left out of the abstract read here, and
+# its rectangles are kept in the database for the macro stage, which puts
+# them back as obstructions of the top
+set tech [ord::get_db_tech]
+set file [open $::env(TOP_PART_LEF)]
+set lines [split [read $file] \n]
+close $file
+
+set start [lsearch -regexp $lines {^\s*OBS\s*$}]
+if {$start < 0} {
+  error "$::env(TOP_PART_LEF) has no OBS section"
+}
+set end [lsearch -start $start -regexp $lines {^\s*END\s*$}]
+if {$end < 0 || [lsearch -start $end -regexp $lines {^\s*OBS\s*$}] >= 0} {
+  error "$::env(TOP_PART_LEF) has no single closed OBS section"
+}
+
+set groups {}
+for {set i [expr {$start + 1}]} {$i < $end} {incr i} {
+  set line [lindex $lines $i]
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    if {[dict exists $groups $layer]} {
+      error "$::env(TOP_PART_LEF) lists the obstruction of $layer twice"
+    }
+  } elseif {![info exists layer]} {
+    error "$::env(TOP_PART_LEF) has an obstruction without a layer: $line"
+  }
+  dict lappend groups $layer $i
+}
+
+set cover_layer ""
+set cover_level 0
+foreach layer [dict keys $groups] {
+  set tech_layer [$tech findLayer $layer]
+  if {$tech_layer eq "NULL"} {
+    error "$::env(TOP_PART_LEF) obstructs $layer, which the kit does not have"
+  }
+  if {[$tech_layer getRoutingLevel] > $cover_level} {
+    set cover_layer $layer
+    set cover_level [$tech_layer getRoutingLevel]
+  }
+}
+if {$cover_layer eq ""} {
+  error "$::env(TOP_PART_LEF) obstructs no routing layer"
+}
+
+set cover_rects {}
+foreach i [lrange [dict get $groups $cover_layer] 1 end] {
+  if {![regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} [lindex $lines $i] -> x1 y1 x2 y2]} {
+    error "$::env(TOP_PART_LEF) covers $cover_layer with a shape other than a rectangle: [lindex $lines $i]"
+  }
+  lappend cover_rects $x1 $y1 $x2 $y2
+}
+if {[llength $cover_rects] == 0} {
+  error "$::env(TOP_PART_LEF) gives $cover_layer no rectangle"
+}
+
+foreach i [lsort -integer -decreasing [dict get $groups $cover_layer]] {
+  set lines [lreplace $lines $i $i]
+}
+set abstract $out/${part}_abstract.lef
+set file [open $abstract w]
+puts -nonewline $file [join $lines \n]
+close $file
+read_lef $abstract
 read_verilog $out/1_synth.v
 link_design $top
 design_settings
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+odb::dbStringProperty_create $block part_cover [concat $cover_layer $cover_rects]
 set site [[$db findMaster TAPCELL_ASAP7_75t_L] getSite]
 set row_height [um [$site getHeight]]
 

@@ -64,6 +64,35 @@ foreach level {1 2 3 4 5 6 7} {
   odb::dbObstruction_create $block [$tech findLayer M$level] $x1 $y1 $x2 $y2
 }
 
+# partition cover
+# the rectangles that the floorplan stage took out of the abstract, on the
+# same layer over every copy
+set cover [odb::dbStringProperty_find $block part_cover]
+if {$cover eq "NULL"} {
+  error "the floorplan stage left no part_cover"
+}
+set cover_rects [lassign [$cover getValue] cover_name]
+set cover_layer [$tech findLayer $cover_name]
+dict for {index inst} $parts {
+  set box [$inst getBBox]
+  foreach {x_low y_low x_high y_high} $cover_rects {
+    switch [$inst getOrient] {
+      R0 {
+        set rect [list [expr {[$box xMin] + [dbu $x_low]}] [expr {[$box yMin] + [dbu $y_low]}] \
+          [expr {[$box xMin] + [dbu $x_high]}] [expr {[$box yMin] + [dbu $y_high]}]]
+      }
+      MX {
+        set rect [list [expr {[$box xMin] + [dbu $x_low]}] [expr {[$box yMax] - [dbu $y_high]}] \
+          [expr {[$box xMin] + [dbu $x_high]}] [expr {[$box yMax] - [dbu $y_low]}]]
+      }
+      default {
+        error "[$inst getName] has orientation [$inst getOrient], which the cover does not handle"
+      }
+    }
+    odb::dbObstruction_create $block $cover_layer {*}$rect
+  }
+}
+
 # rows around the partitions and the keep-out
 # rows that reach into the keep-out are cut short at its west edge, with the
 # partitions' halo
@@ -118,6 +147,8 @@ dict for {name value} $strips {
   puts $file [format "%s_um %.3f" $name $value]
 }
 puts $file [format "keepout %.3f %.3f %.3f %.3f" [um $x1] [um $y1] [um $x2] [um $y2]]
+puts $file "cover_layer $cover_name"
+puts $file "cover_rects_per_partition [expr {[llength $cover_rects] / 4}]"
 close $file
 
 save_stage 2_2_macros
