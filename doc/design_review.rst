@@ -4,7 +4,8 @@ Kestrel-PNI design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below has its failing case, its severity, the fix
 that the design carries and the test or run that covers it. R1 to R9 come
-from the first review of the plan; C1 to C4 from a second one.
+from the first review of the plan; C1 to C4 from a second one; L1 to L5 from
+reading the layout of run top-final-12 against the plan.
 
 .. list-table::
    :header-rows: 1
@@ -125,3 +126,51 @@ from the first review of the plan; C1 to C4 from a second one.
        asynchronous-assert synchronizer and two further ordinary flops of
        that domain before use.
      - bench run ``reset_all``; sign-off crossings (open)
+   * - L1
+     - The top register read ran from the address decode in the south
+       strip to the read multiplexer beside its sources in the middle
+       channel and back in one core cycle; its return net extracted at
+       43.6 fF with 494 ps of slew, and it was the worst setup path.
+     - serious
+     - The selected word is registered before it returns, so each
+       direction takes a cycle; the answer leaves two cycles after the
+       request, as before (commit 9a831c3).
+     - bench (every register read against the model); run top-final-13
+   * - L2
+     - Repair before routing saw light loads: the top's nets of 100 to
+       150 um extracted at 1.20 times the placement estimate at the
+       median and 1.45 at the 90th percentile, so three ECO rounds were
+       needed.
+     - serious
+     - Wire resistance and capacitance fitted per layer to each level's
+       extraction replace the kit's figures in every stage; ECO sessions
+       estimate their new nets at 1.3 times them.
+     - run wire-rc-1; run table (global route against extracted setup)
+   * - L3
+     - The top's clk tree spread 92.7 ps at SS: one tree over the whole
+       south strip reached its registers through 156 to 406 um of wire,
+       and a clock gate in the middle channel clocked 59 registers in the
+       south strip, whose branch moved 29 ps between SS and FF.
+     - serious
+     - One region a column in the south, middle and north strips, and a
+       copy of a clock gate for each further region its registers lie in.
+     - ``make clock-branches``; run top-final-13
+   * - L4
+     - The global route and the ECO's first round repaired slew with
+       ``scan_en`` and ``test_mode`` held by case analysis, so their nets
+       (30 pins at up to 535 ps after the tree) reached routing unrepaired.
+     - serious
+     - The slew repair lifts the mode's case analysis on both ports from
+       global route on.
+     - run top-final-13 (flow report of global route)
+   * - L5
+     - The top's global route gave no M7 over the partitions, where the
+       plan routes the north-south links, so they ran in the 10 um column
+       channels on M3 and M5 (net14255: 115 um of M3, 494 ps of slew).
+     - serious
+     - The global router also closes the layer above each obstruction of a
+       block master. The top reads the abstract without its M6 cover and
+       draws that cover as its own obstruction over each copy, so M6 stays
+       closed and M7 open (commit 4601ac6).
+     - global route of top-final-9's 4_3_capture (M7 resource 851,457 to
+       2,559,901); run top-final-13
