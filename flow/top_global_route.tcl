@@ -140,8 +140,40 @@ report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $reports/5_1_grt_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_drv.txt
 
+# north-south wiring over the partitions, where the top has M7 alone
+set part_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend part_boxes [$inst getBBox]
+  }
+}
+set m7_length 0
+set m7_nets 0
+foreach net [$block getNets] {
+  set over 0
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ne "M7"} {
+      continue
+    }
+    set box [$guide getBox]
+    foreach part $part_boxes {
+      set low [expr {max([$box yMin], [$part yMin])}]
+      set high [expr {min([$box yMax], [$part yMax])}]
+      if {$high > $low && [$box xMin] >= [$part xMin] && [$box xMax] <= [$part xMax]} {
+        set over [expr {$over + $high - $low}]
+      }
+    }
+  }
+  if {$over > 0} {
+    incr m7_nets
+    set m7_length [expr {$m7_length + $over}]
+  }
+}
+
 set file [open $reports/5_1_grt_summary.txt w]
 puts $file "overflow $overflow"
+puts $file [format "m7_over_partitions_um %.1f" [um $m7_length]]
+puts $file "m7_over_partitions_nets $m7_nets"
 puts $file "clock_rules_dropped $rules"
 foreach line $before {
   puts $file "before_repair_$line"
