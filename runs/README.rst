@@ -114,6 +114,16 @@ reached.
      - 0
      - 0
      - 35,811 cells, 50.5%, 922 SLVT
+   * - part-final-6
+     - pni_part
+     - bda495b
+     - GDS, sign-off
+     - +8.6 (SS, sign-off; global route −9.1)
+     - 0
+     - +12.8 (FF, sign-off)
+     - 0
+     - 0
+     - 35,783 cells, 50.8%, 781 SLVT
    * - top-route-1
      - pni_top
      - 634da69, on part-final-3's views

@@ -1,18 +1,18 @@
 name,figure,value
 pni_part,bench_latency_cycles,12
 pni_part,bench_samples_per_cycle,8
-pni_part,cell_area_um2,4476.66
+pni_part,cell_area_um2,4468.84
 pni_part,core_area_um2,9447.84
 pni_part,die_area_um2,10306.3
 pni_part,excepted_endpoints,0
 pni_part,exceptions,9
-pni_part,hold_slack_ns,0.011293
+pni_part,hold_slack_ns,0.012784
 pni_part,period_ns,1
-pni_part,power_mw,23.9885
-pni_part,setup_slack_ns,0.014041
+pni_part,power_mw,23.5925
+pni_part,setup_slack_ns,0.008557
 pni_part,synth_cells,31276
 pni_part,timed_endpoints,22884
-pni_part,wire_length_um,119755
+pni_part,wire_length_um,120272
 pni_top,bench_latency_cycles,12
 pni_top,bench_samples_per_cycle,8
 pni_top,cell_area_um2,3799.29
