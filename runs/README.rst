@@ -264,6 +264,16 @@ reached.
      - 0
      - 0
      - 26,387 own cells, 71.7%
+   * - top-final-13
+     - pni_top
+     - 122c9bf, on part-final-5's views
+     - first ECO round's repair sessions
+     - +1.9 (SS, extracted; global route +21.4)
+     - 0
+     - −12.7 (FF, extracted, before repair)
+     - 0
+     - 0 (detailed route)
+     - −
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,

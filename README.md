@@ -12,11 +12,11 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +14.0 ps (SS), hold +11.3 ps (FF), sign-off slack 72 of 72 items | part-final-5 (ee9c94a) |
+| core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +8.6 ps (SS), hold +12.8 ps (FF), SIGNOFF PASS | part-final-6 (bda495b) |
 | core clock, top | 1.0 GHz, met in every mode | setup +14.8 ps (SS), hold +0.2 ps (FF), met in every mode and corner, in flat timing too (+14.0 and +0.2 ps) | top-final-12 (d2d804e) |
 | I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off goals (top) |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
-| partition utilization | 52% at the final database | 50.90% | part-final-5 |
+| partition utilization | 52% at the final database | 50.82% | part-final-6 |
 | die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-12 |
 | channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-12 |
 | keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-12 |
@@ -25,11 +25,13 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 | scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,077 to 1,078 (0.09%), traced on the final databases | part-final-5, top-final-12 |
 | scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-12 |
 | MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-12 |
-| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%, VSS 0.32%; top VDD 0.99%, VSS 0.97% | part-final-5, top-final-12 |
+| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33% (part-final-6); top VDD 0.99%, VSS 0.97% (top-final-12) | part-final-6, top-final-12 |
 | static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.65%, VSS 1.62% | part-final-5, top-final-12 |
 | DRC and LVS | no class of error beyond a stock block's | partition passes both; top passes LVS, and DRC on the 250 of 1,250 windows that the check draws | part-final-5, top-final-12 |
 
-The partition is signed off: sign-off's full run gives SIGNOFF PASS on it (28 checks passed, run part-final-5, repeated on the current RTL with the same result). The top's final database is run top-final-12 (`runs/top-final-12.rst`), RTL 1444570: top-final-9's detailed route, made with hold repair reading the partitions' arcs early, taken through three ECO rounds, each after the first on the one before's extracted route; the third estimates its own new nets 1.5 times longer. Every ECO route is clean, setup and hold are met in every mode at SS, TT and FF and in flat timing across both levels, every clk port register lies within 29.0 ps of the mean, and rtl, drc, lvs and ir pass. Sign-off's full run on it gives SIGNOFF OPEN (28 checks passed, electrical open): the top is not signed off, since 10 pins exceed the slew limit at every corner, the worst (494 ps at SS) on the register interface's read data net that runs from the middle channel back to the south strip. This stands open in `signoff/pending` with its figures.
+The partition is signed off: run part-final-6 (`runs/part-final-6.rst`) rebuilt it from an empty build directory with the committed flow of bda495b, and sign-off's full run gives SIGNOFF PASS (28 checks passed). The rows that name part-final-5 and top-final-12 were measured together on the earlier partition, whose views top-final-12 uses.
+
+The top is **not signed off**. Its last final database is run top-final-12 (RTL 1444570, `runs/top-final-12.rst`), made in three steps by three flow commits from one another's databases. Sign-off's full run on it gives SIGNOFF OPEN (28 checks passed, electrical open: 10 pins over the slew limit, worst 494 ps at SS on the register read data net). Its causes are fixed in the RTL and the flow since: the top register read is registered beside its sources (9a831c3), the stages use wire figures fitted to extraction (bda495b, run wire-rc-1), the south, middle and north strips get one clock region a column (ad7729c), the slew repair from global route on sees the scan enable nets (63a0069), and the top reads the partition's abstract so that the global router leaves M7 open over the partitions (4601ac6). Run top-final-13 (`runs/top-final-13.rst`) takes these through routing on part-final-5's views. No single commit has yet rebuilt the top to GDS and sign-off from an empty build directory.
 
 ## Layout of the repository
 
@@ -58,6 +60,6 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
 | `make wire-rc WIRE_RC_PART_RUN=... WIRE_RC_TOP_RUN=...` | fits each level's wire resistance and capacitance to its final database's extraction and writes `flow/rc_pni_part.tcl` and `flow/rc_pni_top.tcl` (run wire-rc-1) |
 
-`make signoff` runs through to GDS on both levels: top-final-9's global route, which top-final-12 takes, met the gate of 5% of the period that the flow sets before the detailed route (+2.5 ps at SS). `make top-final` runs the three ECO rounds on the extracted layout (`make top-eco` alone) and finishes from the third one's route. top-final-12 is the last of three runs, each made from the one before's route with the flow of its own commit: top-final-10 ran the first two rounds (5ad6c00), top-final-11 the second again (49e8492) and top-final-12 the third (d2d804e). top-final-9 ran its detailed route at 14 threads, the ECO routes ran at 8 to 12, and every other stage ran at 4 or 8, as the records say. Each ECO repair session writes the global route's guides to its database again on top of those that it read, so top-final-12's third round's routing session needed 37 GB. Commits 64ac5b7 and 8d65964 drop the repeats before each ECO session and the finishing stage save: the finishing stage, run again on top-final-12's route, dropped 79,511,925 of them and wrote the final database in 811 MB instead of 2.96 GB, with the same netlist, SPEF and GDS. The ECO sessions' part has been run on one repair session only, not yet on a whole round and its route (`runs/top-final-12.rst`).
+`make top-final` runs the top's stages in order: the detailed route, then up to three ECO rounds on the extracted layout (four repair sessions and one routing session each; a round that finds nothing to repair adds no cell and routes nothing), then the finishing stage. `make signoff` builds the partition, runs its sign-off beside the top's build, then the top's sign-off and the project's checks. The stage times of part-final-6 and top-final-13 are in their records.
 
-Every stage writes a database under `build/` and is redone only when the content of its inputs changes. `NUM_THREADS` (default 4) pins the thread count so that runs repeat exactly.
+Every stage writes a database under `build/` and is redone only when the content of its inputs changes. Every stage runs at the thread count pinned in the make files (8 at both levels, `PART_THREADS` and `TOP_THREADS`), so that runs repeat exactly; a `NUM_THREADS` given to make reaches only the sign-off command's jobs in `make signoff`.
