@@ -58,6 +58,8 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 | `make part-final` | the partition to GDS, with its views for the top (LEF, Liberty per corner) |
 | `make top-final top-views` | the top to GDS, with its hand-off views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
+| `make handoff` | each level's hand-off set (netlist, LEF, Liberty at SS, TT and FF, SPEF, DEF, mode SDCs, GDS and SHA-256 list) into `build/handoff/`, from the final databases |
+| `make clock-branches` | the top's clk insertion and skew by branch at SS, TT and FF; fails above 50 ps at SS (92.7 ps on top-final-12) and is not part of `make signoff` |
 | `make wire-rc WIRE_RC_PART_RUN=... WIRE_RC_TOP_RUN=...` | fits each level's wire resistance and capacitance to its final database's extraction and writes `flow/rc_pni_part.tcl` and `flow/rc_pni_top.tcl` (run wire-rc-1) |
 
 `make top-final` runs the top's stages in order: the detailed route, then up to three ECO rounds on the extracted layout (four repair sessions and one routing session each; a round that finds nothing to repair adds no cell and routes nothing), then the finishing stage. `make signoff` builds the partition, runs its sign-off beside the top's build, then the top's sign-off and the project's checks. The stage times of part-final-6 and top-final-13 are in their records.
