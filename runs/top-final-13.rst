@@ -19,6 +19,41 @@ threads. It carries the fixes for what top-final-12 showed:
   layer above each obstruction of a block master and left no M7 over the
   partitions.
 
+The slew pins of top-final-12, read from its final database, were long
+single-load nets between the middle channel and the south strip or the
+north trunk, routed in the column channels on thin layers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - load pin (slew at SS)
+     - driver
+     - routed wire (um)
+   * - ``_18114_/A2`` (494 ps)
+     - ``wire14256`` BUFx12f
+     - M2 38.6, M3 114.9, M4 53.0
+   * - ``wire7374/A`` (423 ps)
+     - ``wire15204`` BUFx16f
+     - M2 65.7, M3 106.9, M6 19.2
+   * - ``_18095_/A2`` (418 ps)
+     - ``wire14253`` BUFx12f
+     - M4 67.3, M5 115.4, M6 13.4
+   * - ``wire7284/A`` (417 ps)
+     - ``load_slew7285`` BUFx10
+     - M3 105.7, M4 95.8
+   * - ``_18067_/A2`` (372 ps)
+     - ``wire14250`` BUFx12f
+     - M4 56.2, M5 110.6
+   * - ``_18072_/A2`` (367 ps)
+     - ``wire14254`` BUFx12f
+     - M3 120.8, M4 72.5
+
+The four read multiplexer inputs and their driver chain are the register
+read path that 9a831c3 pipelines; the other nets are repair buffers whose
+estimate saw the kit's wire figures and no M7. The three register data pins
+(344 to 334 ps) were not traced.
+
 Clock tree
 ----------
 
