@@ -51,7 +51,7 @@ north trunk, routed in the column channels on thin layers:
 
 The four read multiplexer inputs and their driver chain are the register
 read path that 9a831c3 pipelines; the other nets are repair buffers whose
-estimate saw the kit's wire figures and no M7. The three register data pins
+estimate saw the kit's wire figures and no M7. ``wire7728/A`` (343 ps) and the three register data pins
 (344 to 334 ps) were not traced.
 
 Clock tree
