@@ -30,8 +30,12 @@ PART_VIEW_LIBS_slow = $(call view_libs,SS)
 PART_VIEW_LIBS_typical = $(call view_libs,TT)
 PART_VIEW_LIBS_fast = $(call view_libs,FF)
 
-TOP_PART_LEF ?= $(PART_VIEWS)/$(PART).lef
-TOP_PART_LIB ?= $(PART_VIEWS)/$(PART)_slow.lib
+# the top is built on committed copies of these views, so it need not wait
+# for the partition's route; sign-off holds them equal to the views built from
+# the partition's final database, and part-views-release renews them
+PART_RELEASE := views/$(PART)
+TOP_PART_LEF ?= $(PART_RELEASE)/$(PART).lef
+TOP_PART_LIB ?= $(PART_RELEASE)/$(PART)_slow.lib
 
 # synthesis
 TOP_SYNTH_PERIOD_PS := 1000
@@ -94,9 +98,13 @@ top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_4_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb $(TOP_DIR)/reports/3_place.png \
            $(foreach mode,$(TOP_MODES),$(TOP_DIR)/reports/3_check_$(mode).txt)
-part-views: $(TOP_PART_LEF) $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib)
+part-views: $(PART_VIEWS)/$(PART).lef $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib)
 
-.PHONY: part-views top-clean
+part-views-release: part-views
+	@mkdir -p $(PART_RELEASE)
+	cp $(PART_VIEWS)/$(PART).lef $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEWS)/$(PART)_$(corner).lib) $(PART_RELEASE)/
+
+.PHONY: part-views part-views-release top-clean
 
 $(TOP_DIR)/stamps/%.stamp: FORCE
 	@$(TOP_STAMP) $@ $(STAGE_INPUTS) -- $(STAGE_SETTINGS)
@@ -225,8 +233,8 @@ top-clean:
 # back end of the top
 
 # partition views and layout beside the slow view
-TOP_PART_FAST_LIB ?= $(PART_VIEWS)/$(PART)_fast.lib
-TOP_PART_TYPICAL_LIB ?= $(PART_VIEWS)/$(PART)_typical.lib
+TOP_PART_FAST_LIB ?= $(PART_RELEASE)/$(PART)_fast.lib
+TOP_PART_TYPICAL_LIB ?= $(PART_RELEASE)/$(PART)_typical.lib
 TOP_PART_GDS ?= $(PART_DIR)/final.gds
 TOP_FAST_LIBS := $(subst _SS_,_FF_,$(TOP_SEQ_LIBS) $(TOP_LIBS))
 TOP_CORNERS = TOP_FAST_LIBS="$(TOP_FAST_LIBS)" TOP_PART_FAST_LIB=$(TOP_PART_FAST_LIB)
@@ -541,10 +549,11 @@ $(TOP_DIR)/reports/6_timing_summary.txt: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/
 	@cat $@
 
 # the layout tool finds the LEFs from the DEF's folder, so the technology
-# file is written there with paths relative to it
-$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(TOP_PART_LEF)
+# file is written there with paths relative to it; the partition comes in
+# with the abstract built beside its GDS
+$(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PART_VIEWS)/$(PART).lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PART_REPAIR_LEFS) $(TOP_PART_LEF) --reference-dir $(TOP_DIR)
+	  --lef-files $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PART_REPAIR_LEFS) $(PART_VIEWS)/$(PART).lef --reference-dir $(TOP_DIR)
 
 $(TOP_DIR)/stamps/6_gds.stamp: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt
 $(TOP_DIR)/stamps/6_gds.stamp: STAGE_INPUTS = $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt \

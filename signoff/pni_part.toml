@@ -6,6 +6,15 @@ synth = "build/pni_part/1_synth.v"
 odb = "build/pni_part/final.odb"
 gds = "build/pni_part/final.gds"
 
+# the top is built on these copies of the partition's views
+[[rebuilt]]
+committed = "views/pni_part/*.lef"
+built = "build/pni_part/views/*.lef"
+
+[[rebuilt]]
+committed = "views/pni_part/*.lib"
+built = "build/pni_part/views/*.lib"
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]

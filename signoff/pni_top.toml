@@ -17,9 +17,9 @@ model = ["rtl/models/fakeram7_64x21.sv"]
 
 [[macro]]
 name = "pni_part"
-lef = "build/pni_part/views/pni_part.lef"
+lef = "views/pni_part/pni_part.lef"
 gds = "build/pni_part/final.gds"
-lib = { slow = "build/pni_part/views/pni_part_slow.lib", typical = "build/pni_part/views/pni_part_typical.lib", fast = "build/pni_part/views/pni_part_fast.lib" }
+lib = { slow = "views/pni_part/pni_part_slow.lib", typical = "views/pni_part/pni_part_typical.lib", fast = "views/pni_part/pni_part_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -44,6 +44,7 @@ The top is **not signed off**. Its last final database is run top-final-12 (RTL 
 | `signoff/` | sign-off configurations, the locked limits, the top's bump feed points, and `pending` (open items) |
 | `scripts/` | the project's own checks and generators |
 | `tests/cases/` | inputs of the project's own checks, planted faults among them |
+| `views/` | the partition's LEF and Liberty views on which the top is built |
 | `runs/` | run table, run records, layout pictures |
 
 ## Tools
@@ -62,6 +63,6 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 | `make clock-branches` | the top's clk insertion and skew by branch at SS, TT and FF; fails above 50 ps at SS (92.7 ps on top-final-12) and is not part of `make signoff` |
 | `make wire-rc WIRE_RC_PART_RUN=... WIRE_RC_TOP_RUN=...` | fits each level's wire resistance and capacitance to its final database's extraction and writes `flow/rc_pni_part.tcl` and `flow/rc_pni_top.tcl` (run wire-rc-1) |
 
-`make top-final` runs the top's stages in order: the detailed route, then up to three ECO rounds on the extracted layout (four repair sessions and one routing session each; a round that finds nothing to repair adds no cell and routes nothing), then the finishing stage. `make signoff` builds the partition, runs its sign-off beside the top's build, then the top's sign-off and the project's checks. The stage times of part-final-6 and top-final-13 are in their records.
+`make top-final` runs the top's stages in order: the detailed route, then up to three ECO rounds on the extracted layout (four repair sessions and one routing session each; a round that finds nothing to repair adds no cell and routes nothing), then the finishing stage. The top is built on the partition's LEF and Liberty views committed in `views/pni_part/`, so `make signoff` builds both levels side by side. The partition's sign-off follows its build and holds the committed views equal to the ones just built from its final database (`make part-views-release` renews them after a partition change). The top's GDS merge then waits for the partition's layout, and the project's checks run beside the top's sign-off. `make signoff SIGNOFF_RECORD=1` also writes the run's figures into `runs/signoff.csv`, for the first run after a change that moves them. The stage times of part-final-6 and top-final-13 are in their records.
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes. Every stage runs at the thread count pinned in the make files (8 at both levels, `PART_THREADS` and `TOP_THREADS`), so that runs repeat exactly; a `NUM_THREADS` given to make reaches only the sign-off command's jobs in `make signoff`.
