@@ -385,8 +385,9 @@ time across the hierarchy or measure the floorplan targets, so the project
 checks these itself. Each check prints a PASS or FAIL line per item, exits
 non-zero on a miss, and has planted faults that it must report, run by the
 same target with ``-fault`` appended (``-planted`` for the three
-simulation targets). ``make signoff`` runs them all after the sign-off
-command; CI runs the four-state check, the floorplan check on the
+simulation targets). ``make signoff`` runs them beside the top's sign-off,
+and the drop check, which reads both levels' sign-off reports, after it.
+CI runs the four-state check, the floorplan check on the
 placed partition and the wire fit's synthetic case.
 
 .. list-table::

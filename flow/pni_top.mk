@@ -373,17 +373,20 @@ $(TOP_DIR)/stamps/5_2_route.stamp: $(TOP_DIR)/5_1_grt.odb
 $(TOP_DIR)/stamps/5_2_route.stamp: STAGE_INPUTS = flow/top_route.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
   $(TOP_SDC) $(TOP_DIR)/5_1_grt.odb
 $(TOP_DIR)/stamps/5_2_route.stamp: STAGE_SETTINGS = $(TOP_ROUTE_SETTINGS) TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) \
-  $(TOP_CORNERS)
+  TOP_ROUTE_RETRY_MAX=$(TOP_ROUTE_RETRY_MAX) $(TOP_CORNERS)
 
 # a cap on the router's passes for a first look at a routed top; empty
 # leaves the router its own count. A capped run that ends with violations
 # stops the stage as any other, with its database kept as 5_2_route_failed
 TOP_ROUTE_END_ITER ?=
+# at most this many violations left by the router's passes are routed again,
+# their nets' wires taken out first
+TOP_ROUTE_RETRY_MAX := 20
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/stamps/5_2_route.stamp
 	$(call top_openroad,flow/top_route.tcl,5_2_route,$(TOP_ROUTE_SETTINGS) TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) \
-	  $(TOP_CORNERS))
-	@grep -E "^(router|antenna|unrouted|wire_length_um)" $(TOP_DIR)/reports/5_2_route_summary.txt
+	  TOP_ROUTE_RETRY_MAX=$(TOP_ROUTE_RETRY_MAX) $(TOP_CORNERS))
+	@grep -E "^(router|antenna|unrouted|wire_length_um|route_retries)" $(TOP_DIR)/reports/5_2_route_summary.txt
 
 # on the extracted layout: long clock branches split, the clk groups
 # balanced again, then repair, one mode a session (setup and hold in the
@@ -404,7 +407,7 @@ TOP_ECO_SETUP_MARGIN_PS := 20
 # the signal nets of unchanged cells within this distance of a changed cell
 # are routed again with the changed nets
 TOP_ECO_NEIGHBOUR_UM := 0.27
-TOP_ECO_SETTINGS = $(TOP_HOLD) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) \
+TOP_ECO_SETTINGS = $(TOP_HOLD) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) TOP_ROUTE_RETRY_MAX=$(TOP_ROUTE_RETRY_MAX) \
   TOP_ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) TOP_ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) \
   TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \

@@ -149,6 +149,7 @@ proc route_changed {stage from} {
     }
     detailed_route -output_drc $reports/${stage}_drc.rpt -verbose 1 {*}$passes
     set violations [drt::detailed_route_num_drvs]
+    lassign [route_again $reports/${stage}_drc.rpt $passes $violations] violations retries
     if {$violations > 0} {
       write_db $::out/${stage}_failed.odb
       error "the repair's routing leaves $violations router violations"

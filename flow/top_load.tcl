@@ -51,6 +51,44 @@ proc save_stage {name} {
   write_db $::out/$name.odb
 }
 
+# REPORT PASSES VIOLATIONS: up to TOP_ROUTE_RETRY_MAX violations that the
+# router's passes leave are routed again, twice at most, with the wires of the
+# nets that the report names taken out; gives the violations left and the
+# retries
+proc route_again {report passes violations} {
+  set block [ord::get_db_block]
+  set retries 0
+  while {$violations > 0 && $violations <= $::env(TOP_ROUTE_RETRY_MAX) && $retries < 2} {
+    set file [open $report]
+    set sources [regexp -all -inline {net:\S+} [read $file]]
+    close $file
+    set nets {}
+    foreach source [lsort -unique $sources] {
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "$report names $name, which is not a net of the database"
+      }
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+      }
+    }
+    if {![llength $nets]} {
+      break
+    }
+    incr retries
+    file copy -force $report [file rootname $report]_before_retry$retries.rpt
+    puts "retry $retries: $violations violations, the wires of [llength $nets] nets taken out: [lrange $nets 0 9]"
+    detailed_route -output_drc $report -verbose 1 {*}$passes
+    set violations [drt::detailed_route_num_drvs]
+  }
+  return [list $violations $retries]
+}
+
 proc um {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

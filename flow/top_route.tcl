@@ -21,6 +21,11 @@ detailed_route \
   -verbose 1 {*}$passes
 set violations [drt::detailed_route_num_drvs]
 
+# a few violations that the passes leave in place are routed again; in run
+# top-final-14 one M6 short against a partition's cover stayed from the 21st
+# pass to the 64th
+lassign [route_again $reports/5_2_route_drc.rpt $passes $violations] violations retries
+
 # antennas
 # the kit's LEF has no antenna rules, so this finds nothing unless the rules
 # change
@@ -60,6 +65,7 @@ foreach length $lengths layer $layers {
 
 set file [open $reports/5_2_route_summary.txt w]
 puts $file "router_violations $violations"
+puts $file "route_retries $retries"
 puts $file "antenna_violations $antennas"
 puts $file "unrouted_nets [llength $unrouted]"
 puts $file "nets_above_M7 [llength $above]"
