@@ -73,6 +73,7 @@ if {$cover eq "NULL"} {
 }
 set cover_rects [lassign [$cover getValue] cover_name]
 set cover_layer [$tech findLayer $cover_name]
+set drawn_covers {}
 dict for {index inst} $parts {
   set box [$inst getBBox]
   foreach {x_low y_low x_high y_high} $cover_rects {
@@ -90,8 +91,46 @@ dict for {index inst} $parts {
       }
     }
     odb::dbObstruction_create $block $cover_layer {*}$rect
+    lappend drawn_covers $rect
   }
 }
+
+# M7 tracks beside a cover's edge
+# A via from M7 down on a track this close to a cover edge overlaps the cover
+# or comes within spacing of it. In runs top-final-14 and 15 the router put
+# one on the track 15 nm east of g_part[2]'s cover and never moved it, even
+# with the net routed again, so these tracks are closed over the cover's
+# height.
+set above [$tech findRoutingLayer [expr {[$cover_layer getRoutingLevel] + 1}]]
+set via_reach 0
+foreach via [$tech getVias] {
+  if {[$via getBottomLayer] ne $cover_layer || [$via getTopLayer] ne $above} {
+    continue
+  }
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $cover_layer} {
+      set via_reach [expr {max($via_reach, -[$box xMin], [$box xMax])}]
+    }
+  }
+}
+if {$via_reach == 0} {
+  error "no via joins [$cover_layer getName] to [$above getName]"
+}
+set edge_reach [expr {$via_reach + [$cover_layer getSpacing]}]
+set half_width [expr {[$above getWidth] / 2}]
+set tracks [[$block findTrackGrid $above] getGridX]
+set closed 0
+foreach rect $drawn_covers {
+  lassign $rect x_low y_low x_high y_high
+  foreach x $tracks {
+    if {($x > $x_low - $edge_reach && $x < $x_low + $via_reach) ||
+        ($x > $x_high - $via_reach && $x < $x_high + $edge_reach)} {
+      odb::dbObstruction_create $block $above [expr {$x - $half_width}] $y_low [expr {$x + $half_width}] $y_high
+      incr closed
+    }
+  }
+}
+puts "closed $closed [$above getName] tracks beside the partition covers"
 
 # rows around the partitions and the keep-out
 # rows that reach into the keep-out are cut short at its west edge, with the
