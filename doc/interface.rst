@@ -133,14 +133,12 @@ domain to the others, on both sides.
      - 32 ns
      - The whole core: stream pipeline, engines, phase path, NCO, frame
        counter, every core register (shadow and active), the MBIST
-       sequencers and their status. Tone tables keep their contents. An
-       access in progress on the register interface ends with SLVERR.
+       sequencers and their status. Tone tables keep their contents.
    * - ``aresetn``
      - 32 ns
      - The AXI4-Lite interface and its crossing into the core. Core
-       registers, tables and the stream are not affected. An access whose
-       request had already reached the core completes there, and its
-       response is discarded.
+       registers, tables and the stream are not affected. The response of
+       an access in progress is discarded.
    * - ``trst_n``
      - 32 ns
      - The TAP controller, instruction register, ``tdo_oe`` and the TAP
@@ -153,21 +151,37 @@ order. A shorter pulse is not supported. ``trst_n`` reaches the TAP's flops
 without a synchronizer, so it must be released while ``tck`` is stopped or
 ``tms`` is high; the controller then stays in Test-Logic-Reset.
 
-While ``rst_n`` is low, or until the core has left reset:
-
-* every beat on ``s_axis_iq`` is dropped and ``m_axis_iq_tvalid`` is low;
-* ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low;
-* the TAP refuses MBIST_START (the request is dropped, nothing is queued).
+While ``rst_n`` is low, or until the core has left reset, every beat on
+``s_axis_iq`` is dropped. ``m_axis_iq_tvalid`` is low and
+``m_axis_iq_tdata`` zero from the first rising ``clk`` edge after ``rst_n``
+falls. While ``rst_n`` is low the TAP refuses MBIST_START (the request is
+dropped, nothing is queued).
 
 Let E be the first rising edge of ``clk`` at which ``rst_n`` is sampled
 high. The first beat taken is the one sampled at edge E+5. A beat sampled at
-E+4 or earlier is dropped. The register interface accepts accesses again
+E+4 or earlier is dropped. After a core reset, MBIST_START is taken only
+from the fifth rising edge of ``tck`` after ``clk`` edge E + 12.
+
+The readies (``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``)
+fall within four ``aclk`` edges after ``rst_n`` falls. An access in progress
+then, including one taken in those edges, ends with SLVERR (RDATA 0), unless
+its answer reached the interface before the readies fell, in which case it
+ends with that answer. A read held behind a write starts when the write response has
+been taken. If the core is in reset then, the read waits and is carried out
+once the core has left reset. The register interface accepts accesses again
 within 12 ``aclk`` cycles of E.
+
+A core reset while the engines run may leave the phase of a tone whose slot
+falls within 12 ``clk`` edges of ``rst_n`` falling advanced by F or not.
 
 From the first rising edge of ``aclk`` after ``aresetn`` falls, and for as
 long as it is low, every AXI4-Lite ready and valid output is low. Let A be
 the first rising edge of ``aclk`` at which ``aresetn`` is sampled high.
-Accesses are accepted from edge A+3 on, if the core is out of reset.
+Accesses are accepted from edge A+3 on, if the core is out of reset. An
+access taken at least 12 ``clk`` edges before ``aresetn`` falls is carried
+out; a later one may be carried out or dropped. After an ``aresetn``, a new
+access waits in the core until one taken before the reset has been carried
+out, and its arrival window starts then.
 
 Stream
 ------
@@ -285,7 +299,10 @@ Addresses are byte addresses on ``s_axil_awaddr`` and ``s_axil_araddr``.
 Every register is 32 bits wide. An access with address bits 1:0 not zero,
 or to an address not listed, returns DECERR and has no effect. A write
 with ``s_axil_wstrb`` other than 0xF returns SLVERR and has no effect.
-Unused bits read 0 and are ignored on write.
+A write that breaks more than one of these rules returns DECERR if address
+bits 1:0 are not zero; otherwise SLVERR if ``s_axil_wstrb`` is not 0xF;
+otherwise DECERR for an address not listed. Unused bits read 0 and are
+ignored on write.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +360,8 @@ Unused bits read 0 and are ignored on write.
      - p = 0 to 7; layout below
 
 FRAME gives the frame of the beat being sampled at the input ports when the
-read is served in the core. It is exact only to within the few cycles that
-a read takes to cross.
+read is served in the core. FRAME, STATUS and APPLY.pending are each exact
+only to within the few cycles that a read takes to cross.
 
 Partition window
 ~~~~~~~~~~~~~~~~
@@ -390,19 +407,21 @@ Offsets within a window, in bytes:
      - [15:0] reset 0
 
 e runs from 0 to ``ENGINES`` − 1 and t from 0 to 63. An engine number of
-``ENGINES`` or more, or a lane offset not listed, returns DECERR. Lane
-registers read back their shadow value. Through the broadcast window the
-lane registers of all eight partitions are written at once, which is their
-normal use, since every lane takes the same values. Tone table contents are
-not reset.
+``ENGINES`` or more, or a lane offset not listed, returns DECERR. The lane
+registers of partition p act on lane p. Lane registers read back their
+shadow value. Through the broadcast window the lane registers of all eight
+partitions are written at once, which is their normal use, since every
+lane takes the same values. Tone table contents are not reset.
 
 Table access
 ~~~~~~~~~~~~
 
 When the engines are stopped, a table access is carried out on the memory
 within eight cycles of its arrival, clear of the first four and last four
-cycles of a frame. While they run, each access waits in its engine for the slot of
-its tone and is carried out there:
+cycles of a frame. An access not carried out by the end of a stopped frame
+waits for the slot of its tone if the next frame runs. While the engines
+run, each access waits in its engine for the slot of its tone and is
+carried out there:
 
 * AMP write: the new word is written and is already in force for the term
   of that slot.
@@ -414,21 +433,25 @@ its tone and is carried out there:
   and the write completes at once. The next FREQ write to the same tone
   writes both words in one slot, so the next frame uses the staged φ and
   the new F after it. A second PHASE_STAGED write replaces the first. A
-  FREQ write to another tone leaves the staging register alone. A read of
-  PHASE_STAGED returns the held value if it is held for that tone, else 0;
-  after the merge the register is empty.
+  FREQ write to another tone leaves the staging register alone, and so does
+  a PHASE write. A read of PHASE_STAGED returns the held value if it is
+  held for that tone, else 0; after the merge the register is empty.
 * Read: returns the word in force at the slot (φ before the slot's advance).
 
 An access reaches its engine between 5 and 12 ``clk`` edges after the
 ``aclk`` edge at which the interface takes it. If the slot of its tone
 falls in that window, the access may be carried out in that frame or in
-the next; otherwise the first slot after arrival is used.
+the next; otherwise the first slot after arrival is used. A broadcast
+write reaches every partition on the same ``clk`` edge, so all partitions
+carry it out in the same frame.
 
 Only one access is in progress at a time. If a read and a write are both
 waiting in the same ``aclk`` cycle, all three handshakes can complete in that
 cycle, but the write is carried out first and the read is held until the
 write response has been taken. A read of the same address therefore returns
-the written value.
+the written value. A read held behind a write counts as taken, for its
+arrival window, at most four ``aclk`` edges after the write response is
+taken.
 
 While MBIST runs in a partition, table accesses to it wait until the test
 has ended. March C- leaves every table word zero.
@@ -437,14 +460,14 @@ AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
 AW and W may arrive in either order or together. Each ready stays high
-until its handshake, and the write starts when both are done. BVALID and
-RVALID are held until their ready. No new access is accepted until the
-response of the last one has been taken.
+until its handshake, a handshake on another channel that starts an access,
+or a core reset. The write starts when both AW and W are done. A read may
+be taken while a write waits for its AW or its W, and it is carried out
+first. BVALID and RVALID are held until their ready. No new access is
+accepted until the response of the last one has been taken.
 
-If ``rst_n`` is asserted while an access is in progress, the access
-completes with SLVERR (RDATA 0). The response waits for its ready as usual.
 A W handshake taken before an AW is kept until the AW arrives, unless
-``aresetn`` clears it.
+``aresetn`` clears it. RDATA is 0 with every error response.
 
 .. list-table::
    :header-rows: 1
@@ -454,6 +477,8 @@ A W handshake taken before an AW is kept until the AW arrives, unless
      - when
    * - OKAY (0)
      - the access was carried out
+   * - OKAY (0)
+     - a write to a read-only register or field, which has no effect
    * - SLVERR (2)
      - ``s_axil_wstrb`` was not 0xF, or the core was reset during the access
    * - DECERR (3)
@@ -503,12 +528,18 @@ later, and the test ends 643 ``clk`` cycles after it starts.
 
 In the MBIST_STATUS register, bit 2i is done and bit 2i+1 is fail of macro
 i, and bit 0 is shifted out first. Macro i = 2 ``ENGINES`` p + 2e + k
-(2p + k in this design) is in partition p, engine e, with k = 0 for the two-port (phase and frequency) and k = 1 for
-the single-port (amplitude) memory. done is 1 once a test has ended since
-the last core reset, and fail is 1 if that test found a wrong word. Both
-read 0 after a core reset and while a test runs. The status passes through
-two ``tck`` synchronizer stages, so read it at least two ``tck`` cycles
-after the test ends.
+(2p + k in this design) is in partition p, engine e, with k = 0 for the
+two-port (phase and frequency) and k = 1 for the single-port (amplitude)
+memory. done is 1 once a test has ended since the last core reset, and fail
+is 1 if that test found a wrong word. A capture that shows done also shows
+that test's fail bit, at any ``tck`` phase. Both read 0 after a core reset,
+from an accepted MBIST_START until the test ends, and while a test runs.
+The status reaches the TAP three ``clk`` cycles after the test ends and
+shows done three ``tck`` cycles later (two synchronizer stages, then one
+cycle for which done must be steady before fail is taken). The Capture-DR
+edge must therefore come at least 653 ``clk`` cycles and three ``tck``
+cycles, plus 1 ns, after the ``tck`` edge that leaves Update-IR of
+MBIST_START (714 ns at a 50 MHz ``tck``).
 
 MBIST may be started while the engines run. While it runs the engines take
 no term (Φ of a frame that overlaps the test is undefined) and table

@@ -65,7 +65,10 @@ count.
    * - command
      - result
    * - ``make part-final``
-     - the partition to GDS, with its LEF and Liberty views for the top
+     - the partition to GDS, with its LEF and Liberty views
+   * - ``make part-views-release``
+     - copies the partition's built views into ``views/pni_part/``, on
+       which the top is built
    * - ``make top-final top-views``
      - the top to GDS through its three ECO rounds, with its views
    * - ``make handoff``
@@ -98,19 +101,20 @@ Only the sign-off command's SIGNOFF PASS counts as signed off.
      - checks
      - run
    * - ``pni_part``
-     - SIGNOFF PASS
-     - 28 passed, 6 not applicable
-     - part-final-5 (ee9c94a), repeated on RTL 1444570
+     - SIGNOFF PASS, and under ``--release``
+     - 29 passed, 5 not applicable (30 and 4 under ``--release``)
+     - part-final-7 (0102103)
    * - ``pni_top``
      - SIGNOFF OPEN, not signed off
      - 28 passed, electrical open, 5 not applicable
      - top-final-12 (d2d804e)
 
-The die-area goals of commit 7741206 came after both runs. The placement and
-goals checks alone, run again on the same databases, meet them with 10,306
-um2 against 10,310 um2 for the partition and 122,334 um2 against 122,340 um2
-for the top. Those runs did not repeat the bench, so the top's bench goals
-were not measured in them and stand on top-final-12's full run.
+The top's row is the last full run on a top database, which the current
+flow did not make. The partition's full run meets its die-area goal with
+10,306 um2 against 10,310 um2. The top's goal of 122,340 um2 came after
+top-final-12, and the placement and goals checks alone, run again on that
+database, meet it with 122,334 um2. Those runs did not repeat the bench, so
+the top's bench goals stand on top-final-12's full run.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +160,10 @@ were not measured in them and stand on top-final-12's full run.
 Open items
 ----------
 
-``signoff/pending`` holds one row:
+``signoff/pending`` holds no row. The slew row of top-final-12 was taken out
+because the current flow's global route leaves no pin over the slew limit
+(run top-final-13), but the current flow has not yet given the top a final
+database, so no sign-off run judges the top at present:
 
 .. list-table::
    :header-rows: 1
@@ -165,13 +172,17 @@ Open items
    * - item
      - figure
      - reason
-   * - ``pni_top:electrical``
-     - slew over the 320 ps limit on 10 pins at SS, TT and FF in every mode,
-       worst 494.2 ps at ``_18114_/A2`` (SS), run top-final-12
-     - The register interface's read data net runs from the middle channel
-       back to the south strip. The third ECO round rerouted it with the
-       neighbours of the changed cells, and it now extracts at 43.6 fF. A
-       fourth round was stopped by the machine's memory and is not in the
+   * - top detailed route
+     - one M6 short of ``net8664`` against ``g_part[2]``'s cover, kept
+       through 64 passes (top-final-14) and two retries (top-final-15)
+     - A via on the M7 track 15 nm outside each cover's east edge overlaps
+       the cover by 12 nm. The macro stage closes those tracks from
+       248f3fc on.
+   * - ``make signoff`` time
+     - not measured to its end; the top's detailed route ended 59 minutes
+       after the start in top-final-14
+     - The levels now build side by side on the partition's committed
+       views. The ECO rounds and the top's sign-off have not run on this
        flow.
 
 Known weaknesses

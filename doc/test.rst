@@ -434,12 +434,15 @@ rising edge. ``test_mode`` and ``scan_en`` are low.
    the status is taken at this edge), then 32 cycles that each read one bit
    of ``tdo`` at the rising edge, with ``tms`` 0 on the first 31 and 1 on the
    last (Exit1-DR), then ``tms`` 1 (Update-DR) and 0 (Run-Test/Idle). The
-   edge that takes the status must come at least 691 ns (7 + 643 + 41
-   ``clk`` cycles) after edge 10 of MBIST_START. The last 41 cycles cover the
-   two ``tck`` synchronizer stages of the status.
+   edge that takes the status must come at least 653 ``clk`` cycles and
+   three ``tck`` cycles, plus 1 ns, after edge 10 of MBIST_START: 714 ns at
+   a 50 MHz ``tck``. The 653 cycles are the latest start (7), the test (643)
+   and three ``clk`` registers that carry the status to the TAP. The three
+   ``tck`` cycles are the two synchronizer stages and the cycle for which
+   done must be high before its fail bit is taken.
 
-At a 50 MHz ``tck`` the simulation captures the status 700 ns after edge 10,
-which is 35 ``tck`` cycles. Done and fail read 0 while a test runs and after
+At a 50 MHz ``tck`` the simulation captures the status 720 ns after edge 10,
+which is 36 ``tck`` cycles. Done and fail read 0 while a test runs and after
 a core reset. March C- leaves every table word zero, so the tables must be
 loaded again before functional use.
 

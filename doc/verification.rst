@@ -68,8 +68,9 @@ Checks in every run
        handshake comes between.
    * - handshakes
      - No AW, W or AR handshake between the start of an access and the
-       handshake of its response. No read is taken while a write waits,
-       unless the write is taken in the same cycle.
+       handshake of its response. No read is taken while both halves of a
+       write are presented and not yet taken, unless the write is taken in
+       the same cycle.
    * - responses
      - BRESP, RRESP and RDATA as the model gives them, including DECERR,
        SLVERR and the value of table reads at the slot of their tone.
@@ -77,8 +78,9 @@ Checks in every run
      - No response before the slot of the tone while the engines run, nor
        before the end of a running MBIST.
    * - readies in reset
-     - AWREADY, WREADY and ARREADY low while ``rst_n`` is low, and every
-       ready and valid output low while ``aresetn`` is low.
+     - AWREADY, WREADY and ARREADY low from the fourth ``aclk`` edge after
+       ``rst_n`` falls while it stays low, and every ready and valid output
+       low while ``aresetn`` is low.
    * - ``tdo_oe``
      - High exactly in Shift-IR and Shift-DR, and low while ``trst_n`` is low.
    * - ``tdo``
@@ -98,9 +100,11 @@ and nothing more.
    * - case
      - accepted
    * - outputs after ``rst_n`` falls
-     - Not judged for 24 ``clk`` edges, then low until E+16.
+     - Valid low and data zero from the second ``clk`` edge after the fall.
+       Compared with the model again 24 edges after the fall, and low
+       until E+16.
    * - readies after ``rst_n`` falls
-     - Low from 20 ns after the fall.
+     - Low from four ``aclk`` periods after the fall.
    * - AXI4-Lite outputs after ``aresetn`` falls
      - Low from the first ``aclk`` edge.
    * - table access while the engines run
@@ -113,8 +117,9 @@ and nothing more.
    * - MBIST
      - Each partition starts 5 to 7 ``clk`` edges after the ``tck`` edge
        that leaves Update-IR and ends 643 cycles later. The TAP shows the
-       status two ``tck`` cycles (41 edges) after the end. Frames that
-       overlap the test are not compared.
+       status 64 ``clk`` edges after the end (three ``clk`` registers and
+       three ``tck`` cycles). Frames that overlap the test are not
+       compared.
    * - access after a reset
      - Accepted exactly at A+3 after ``aresetn``, and within 12 ``aclk``
        cycles of E after ``rst_n``.
@@ -221,15 +226,11 @@ Reading of the specification
 
 The bench takes these readings where the specification leaves a choice.
 
-* Lane k uses the lane registers of partition k.
 * A FREQ write with the engines stopped also merges a staged phase.
 * A read and a write waiting in the same cycle may both be taken in that
   cycle, as long as the read returns the written value.
-* The response to a write to a read-only register is not checked.
 * A read of PHASE_STAGED while the register holds another tone is not
   checked.
-* The phase words of tones read within two frames before a core reset are
-  taken as unknown, since their write-back may have been cut.
 
 Known weaknesses
 ----------------

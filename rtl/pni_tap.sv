@@ -124,7 +124,7 @@ module pni_tap #(
   // clock-domain inputs
   logic                   core_ready;
   logic                   ack;
-  logic [STATUS_BITS-1:0] status;
+  logic [STATUS_BITS-1:0] status_sync;
 
   // the synchronizers take only the released core reset, because trst_n leaves reset asynchronously to tck
   pni_sync u_ready_sync (
@@ -147,8 +147,52 @@ module pni_tap #(
     .clk   (tck),
     .rst_n (core_rst_tck_n),
     .d     (mbist_status),
-    .q     (status)
+    .q     (status_sync)
   );
+
+  // status crossing
+  // A macro's done and fail change on one clk edge but pass separate
+  // synchronizers, so either may arrive a tck edge before the other. Fail is
+  // therefore taken only once done has been high for a whole tck cycle, and
+  // held from then; from an accepted MBIST_START until its handshake ends the
+  // status reads 0, since a slow tck may never see done fall.
+  localparam int MACROS = STATUS_BITS / 2;
+
+  logic [MACROS-1:0]      done_sync;
+  logic [MACROS-1:0]      fail_sync;
+  logic [MACROS-1:0]      done_last;
+  logic [MACROS-1:0]      done_steady;
+  logic [MACROS-1:0]      fail_taken;
+  logic [MACROS-1:0]      fail_held;
+  logic [MACROS-1:0]      held;
+  logic                   start_pending;
+  logic                   start_accepted;
+  logic                   request;
+  logic [STATUS_BITS-1:0] status;
+
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_status
+    assign done_sync[macro]      = status_sync[2*macro];
+    assign fail_sync[macro]      = status_sync[2*macro+1];
+    assign status[2*macro]       = done_steady[macro];
+    assign status[2*macro+1]     = fail_taken[macro];
+  end
+
+  assign done_steady = done_sync & done_last & {MACROS{!start_pending}};
+  assign fail_taken  = done_steady & ((held & fail_held) | (~held & fail_sync));
+
+  always_ff @(posedge tck) begin
+    if (!core_rst_tck_n) begin
+      done_last     <= '0;
+      held          <= '0;
+      fail_held     <= '0;
+      start_pending <= 1'b0;
+    end else begin
+      done_last     <= done_sync;
+      held          <= done_steady;
+      fail_held     <= fail_taken;
+      start_pending <= start_accepted || (start_pending && (request || ack));
+    end
+  end
 
   // data registers
   logic                   select_idcode;
@@ -230,9 +274,7 @@ module pni_tap #(
   end
 
   // mbist start request, a level held until the core acknowledges it
-  logic request;
   logic request_next;
-  logic start_accepted;
 
   assign start_accepted = (state == UPDATE_IR) && (ir_shift == MBIST_START) && core_ready && !request && !ack;
 

@@ -274,8 +274,10 @@ module pni_top
   logic [255:0] in_data;
   (* keep *) logic [PARTS-1:0] in_valid;
 
+  // the port registers clear at the first edge of a core reset and leave it
+  // with the reset pipeline, in step with the partitions
   always_ff @(posedge clk) begin
-    if (!reset_pipe[2]) begin
+    if (!core_rst_n || !reset_pipe[2]) begin
       in_valid <= '0;
     end else begin
       in_valid <= {PARTS{s_axis_iq_tvalid}};
@@ -426,7 +428,7 @@ module pni_top
 
   // stream output register beside the east pins
   always_ff @(posedge clk) begin
-    if (!reset_pipe[2]) begin
+    if (!core_rst_n || !reset_pipe[2]) begin
       m_axis_iq_tvalid <= 1'b0;
       m_axis_iq_tdata <= '0;
     end else begin

@@ -124,6 +124,26 @@ reached.
      - 0
      - 0
      - 35,783 cells, 50.8%, 781 SLVT
+   * - part-final-7
+     - pni_part
+     - 0102103
+     - GDS, sign-off, release bars
+     - +8.6 (SS, sign-off)
+     - 0
+     - +12.8 (FF, sign-off)
+     - 0
+     - 0
+     - 35,783 cells, 50.8%
+   * - part-final-8
+     - pni_part
+     - e27b42d
+     - GDS, sign-off
+     - +8.6 (SS, sign-off)
+     - 0
+     - +12.8 (FF, sign-off)
+     - 0
+     - 0
+     - 35,783 cells, 50.8%
    * - top-route-1
      - pni_top
      - 634da69, on part-final-3's views
@@ -273,6 +293,26 @@ reached.
      - −12.7 (FF, extracted, before repair)
      - 0
      - 0 (detailed route)
+     - −
+   * - top-final-14
+     - pni_top
+     - 0102103, on part-final-6's views (committed)
+     - detailed route, stopped on 1 violation
+     - +18.5 (SS, global route)
+     - 0
+     - +4.2 (FF, global route)
+     - 0
+     - 1
+     - −
+   * - top-final-15
+     - pni_top
+     - e27b42d, on part-final-6's views (committed)
+     - detailed route and two retries, stopped on 3 violations
+     - +18.5 (SS, global route)
+     - 0
+     - +4.2 (FF, global route)
+     - 0
+     - 3
      - −
 
 part-final-1 took the partition from placement to GDS and views in 55
@@ -472,6 +512,16 @@ Records:
   new nets that extract at 1.66 times their estimate.
 * ``top-final-12.rst``: a third ECO round that meets setup, the guides that
   each repair session writes again, and a fourth round stopped by memory.
+* ``top-final-13.rst``: the top rebuilt with the read path, wire fit,
+  clock regions and M7 fixes, to its first ECO round.
+* ``part-final-6.rst``: the partition with fitted wire figures, rebuilt
+  from an empty build directory and signed off.
+* ``part-final-7.rst``: the partition inside ``make signoff`` with the
+  top's committed views, signed off under the release bars.
+* ``top-final-14.rst``: the top started beside its partition, and the one
+  M6 short at a partition's cover that stopped its detailed route.
+* ``top-final-15.rst``: the route's retry, and the M7 track 15 nm outside
+  each cover's east edge whose via shorts to the cover.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``wire-rc-1.rst``: each level's wire figures fitted to the extraction of

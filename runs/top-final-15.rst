@@ -63,5 +63,6 @@ Next step
 
 The macro stage now closes each M7 track on which a via would overlap a
 cover or come within M6 spacing of it, over the cover's height: 16 tracks,
-one at each cover edge. That change is in the committed flow, and its first
-route is run top-route-3.
+one at each cover edge (248f3fc). A detailed route with the tracks closed
+was started on this run's global route and ended with the machine before
+its result was read, so the change is first judged by the next full run.

@@ -158,11 +158,12 @@ module mbist_top_tb;
     end
 
     // status captured at the first tck edge that the manual allows: start
-    // within 7 clk edges, 643 cycles of test and 41 clk edges through the
-    // tck synchronizers; Capture-DR is the third edge of a scan, after the
+    // within 7 clk edges, 643 cycles of test, three clk registers, three tck
+    // cycles through the synchronizers and the done qualifier, and 1 ns for
+    // the first stage; Capture-DR is the third edge of a scan, after the
     // instruction is loaded
     load_ir(MBIST_STATUS);
-    while ($realtime + 60.0 < started + 7.0 + 643.0 + 41.0) tap_step(1'b0);
+    while ($realtime + 60.0 < started + 7.0 + 643.0 + 3.0 + 60.0 + 1.0) tap_step(1'b0);
     $display("activity window %0d %0d ps", longint'(started * 1000), longint'((started + 650.0) * 1000));
     $display("status captured %0.1f ns after Update-IR", $realtime + 60.0 - started);
     scan_status(status);

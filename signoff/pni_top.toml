@@ -91,8 +91,13 @@ reason = "IEEE 1149.1 resets the TAP controller, its instruction register, tdo a
 # handshakes
 [[crossing]]
 scheme = "synchroniser"
-from = ["mbist_ack_reg", "mbist_req_reg", "mbist_status*", "u_axil.a_req_reg", "u_axil.c_ack_reg"]
-reason = "request and acknowledge levels of the register and MBIST handshakes, and the MBIST status, which is steady for at least 41 tck edges before the TAP captures it"
+from = ["mbist_ack_reg", "mbist_req_reg", "u_axil.a_req_reg", "u_axil.c_ack_reg"]
+reason = "request and acknowledge levels of the register and MBIST handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_status*"]
+reason = "a macro's done and fail change on one clk edge and pass separate synchronizers, so the TAP takes the fail bit only once the synchronized done has been high for a whole tck cycle and holds it, and reads the status as 0 from an accepted MBIST_START until the start handshake ends"
 
 [[crossing]]
 scheme = "qualified"

@@ -36,8 +36,9 @@ package pni_model;
   localparam int MBIST_CYCLES = 643;
   localparam int MBIST_END_MIN = MBIST_START_MIN + MBIST_CYCLES;
   localparam int MBIST_END_MAX = MBIST_START_MAX + MBIST_CYCLES;
-  // the status is read at least two tck cycles after the test ends
-  localparam int TAP_SYNC_MAX = 41;
+  // the status changes three clk edges after the test ends and is read
+  // three tck cycles after that change
+  localparam int TAP_SYNC_MAX = 64;
 
   // timed register reads accept any value seen this many edges around the read
   localparam int TIMED_MARGIN = 4;

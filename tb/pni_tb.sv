@@ -12,7 +12,7 @@ module pni_tb;
   // outputs are not judged this many clk edges after rst_n falls
   localparam int OUTPUT_GRACE = 24;
   // the AXI4-Lite readies must be low this long after rst_n falls
-  localparam real READY_GRACE_NS = 20.0;
+  localparam real READY_GRACE_NS = 4.0 * ACLK_PERIOD;
 
   localparam logic [15:0] ADDR_ID = 16'h0000;
   localparam logic [15:0] ADDR_CONFIG = 16'h0004;
@@ -268,8 +268,16 @@ module pni_tb;
       valid_before_first = got_valid;
     if (x == e_edge + FIRST_BEAT + LATENCY)
       valid_at_first = got_valid;
-    if (x <= grace_until)
+    // from the second edge of a core reset the port is quiet, whatever the
+    // pipeline held
+    if (x <= grace_until) begin
+      if (x > fall_edge && (got_valid !== 1'b0 || got_data !== '0)) begin
+        mismatch_count++;
+        fail($sformatf("m_axis_iq_tvalid %0d, m_axis_iq_tdata 0x%064h at edge %0d, %0d edges after rst_n fell",
+                       got_valid, got_data, x, x - fall_edge));
+      end
       return;
+    end
     if (expect_tag[index] != x) begin
       fail($sformatf("no expectation for the output at edge %0d", x));
       return;
