@@ -146,6 +146,7 @@ include flow/pni_top.mk
 include flow/checks_layout.mk
 include flow/checks_sim.mk
 include flow/checks_timing.mk
+include flow/checks_status.mk
 
 # hand-off sets of both levels, from their final databases
 include flow/handoff.mk

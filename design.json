@@ -84,7 +84,7 @@
       "+test=mbist +seed=9",
       "+test=apply +seed=10",
       "+test=soak +seed=11",
-      "+test=mbist_fault +seed=12 +stuck_regfile=u_table_phase +stuck_bit=37 +stuck_value=1"
+      "+test=mbist_fault +seed=12 +stuck_regfile=u_table_phase +stuck_ram=g_part[2] +stuck_bit=7 +stuck_value=1"
     ]
   },
   "macros": [

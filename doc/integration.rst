@@ -68,14 +68,15 @@ Power
 Bumps and feed points
 ~~~~~~~~~~~~~~~~~~~~~
 
-The block's grid and its drop analysis assume bumps in five rows 50 um apart
-(y = 23.66 to 223.66 um) of 19 bumps 25 um apart (x = 22.32 to 472.32 um). VDD
-and VSS alternate along a row and from one row to the next, starting with VDD
-at the southwest bump, so each rail has a bump every 50 um. That gives 48 VDD
-and 47 VSS bumps, each with a 20 um pad over the M9 straps.
+The block's grid and its drop analysis assume a square bump array at a
+50 um pitch: five rows (y = 23.66 to 223.66 um) of ten bumps (x = 22.32 to
+472.32 um). VDD and VSS alternate along a row and from one row to the next,
+starting with VDD at the southwest bump, so each bump's four neighbours are
+of the other rail. That gives 25 VDD and 25 VSS bumps, each with a 20 um pad
+over the M9 straps.
 
 The drop analysis feeds each bump at points 4 um apart along the M9 straps of
-its net under its pad, 480 points on VDD and 470 on VSS.
+its net under its pad, 250 points on VDD and 250 on VSS.
 ``signoff/pni_top.power.toml`` lists them, generated from the top's grid by
 ``make top-bumps``. If the chip's bump map differs, its bumps replace these
 feed points and the drop analysis must be run again.

@@ -200,7 +200,8 @@ simulator adds ``+period_ns=1``.
        without fail for every macro after, tables read zero, the engines
        go on with them, and a core reset clears the status.
    * - ``mbist_fault``
-     - Every two-port macro reads back a stuck bit. ``+stuck_regfile``
+     - Every two-port macro and the single-port macro of partition 2 read
+       back a stuck bit 7. ``+stuck_regfile``
        (two-port) or ``+stuck_ram`` (single-port) makes faulty each macro
        whose instance path contains its text, so ``u_table_phase`` names
        the two-port macro of every partition and ``g_part[P]`` one
@@ -209,8 +210,8 @@ simulator adds ``+period_ns=1``.
        fault lands in the RTL and in the netlists alike. Two tests run
        through the TAP with the engines stopped, each followed by a core
        reset. After each test every macro shows done and exactly the faulty
-       macros show fail (macro 2p of every partition p), and after each
-       reset MBIST_STATUS reads 0.
+       macros show fail (macro 2p of every partition p, and macro 5), and
+       after each reset MBIST_STATUS reads 0.
    * - ``apply``
      - Updates at exactly three frames, a target replaced by an earlier and
        by a later one, a passed target that waits until replaced, a stop and
@@ -388,8 +389,8 @@ non-zero on a miss, and has planted faults that it must report, run by the
 same target with ``-fault`` appended (``-planted`` for the three
 simulation targets). ``make signoff`` runs them beside the top's sign-off,
 and the drop check, which reads both levels' sign-off reports, after it.
-CI runs the four-state check, the floorplan check on the
-placed partition and the wire fit's synthetic case.
+CI runs the four-state check, the MBIST status crossing, the floorplan
+check on the placed partition and the wire fit's synthetic case.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +403,18 @@ placed partition and the wire fit's synthetic case.
      - No control output is unknown after reset, in a four-state Icarus
        simulation of the RTL.
      - the core register block's state without its reset
+   * - ``check-status-crossing`` (CI)
+     - Every MBIST_STATUS capture shows each macro's done with the fail bit
+       of the latest test that ended, fail 0 with done 0, and done 0 while
+       the macro's test runs; every macro done with its fail bit five
+       ``tck`` periods after the end. The bench holds the TAP and the MBIST
+       controller with a partition model. Its synchronizer model takes each
+       changed bit at that edge or the next at random. Trials run at 50 MHz
+       with the capture swept from four ``tck`` cycles before the end to seven
+       after, at ``tck`` periods of 21 to 400 ns, at periods longer than a
+       test (so that ``tck`` may never see done fall), and with the
+       partitions clearing their status late, across a capture.
+     - the TAP capturing the synchronized word directly
    * - ``check-floorplan-final``
      - Partition utilization 49.7% to 52% as sign-off counts it, channels
        at most 12 um, the keep-out free of cells and of M1 to M7 shapes, pin

@@ -91,6 +91,10 @@ step part_floorplan floorplan build/pni_part/3_place.odb part flow/pni_part.mk
 step_fails part_floorplan_fault "FAIL pin_sides" floorplan_fault
 step xcheck scripts/xcheck.sh "$out/xcheck"
 step_fails xcheck_fault "XCHECK FAIL" xcheck_fault
+# the MBIST_STATUS crossing with a synchronizer model that takes a change an edge late at random; its
+# planted fault is a TAP copy whose Capture-DR loads the synchronized status word directly
+step status_crossing make check-status-crossing NUM_THREADS="$threads"
+step_fails status_crossing_fault "INCOHERENT capture" make check-status-crossing-fault NUM_THREADS="$threads"
 step wire_rc_case make wire-rc-test
 step wire_rc_case_fault make wire-rc-test-fault
 
