@@ -553,10 +553,15 @@ $(TOP_DIR)/reports/6_timing_summary.txt: $(foreach mode,$(TOP_MODES),$(TOP_DIR)/
 
 # the layout tool finds the LEFs from the DEF's folder, so the technology
 # file is written there with paths relative to it; the partition comes in
-# with the abstract built beside its GDS
+# with the abstract built beside its GDS. The reader would also take every
+# LEF that lies in that folder, where the floorplan stage leaves its copy of
+# the partition's abstract, and stop on the second pni_part, so it reads
+# the listed files alone.
 $(TOP_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(PART_VIEWS)/$(PART).lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PART_REPAIR_LEFS) $(PART_VIEWS)/$(PART).lef --reference-dir $(TOP_DIR)
+	sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $@
+	@grep -q '<read-lef-with-def>false' $@
 
 $(TOP_DIR)/stamps/6_gds.stamp: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt
 $(TOP_DIR)/stamps/6_gds.stamp: STAGE_INPUTS = $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt \
