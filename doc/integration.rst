@@ -113,7 +113,8 @@ single-port macro, as the Kestrel-PNI specification counts them.
 Static drop
 ~~~~~~~~~~~
 
-Each level's drop is sign-off's, at the functional workload. The drop at
+Each level's drop is sign-off's, at the functional workload, with the top
+fed from the 50 um bump array above. The drop at
 load scales the heavier of the two modes (the workload) by 1.25 and adds
 both levels, as ``make check-ir-load`` does.
 
@@ -130,17 +131,17 @@ both levels, as ``make check-ir-load`` does.
      - 0.33%
      - 0.32%
      - 0.4%
-     - part-final-5
+     - part-final-9
    * - top, workload
-     - 0.99% (6.9 mV)
-     - 0.97%
+     - 1.64% (11.5 mV)
+     - 1.52%
      - 2.0%
-     - top-final-12
+     - top-final-16, before its ECO
    * - both levels at 1.25 times the workload
-     - 1.65%
-     - 1.62%
+     - 2.46%
+     - 2.31%
      - 3%
-     - top-final-12, part-final-5
+     - top-final-16, part-final-9
 
 Clocks
 ------

@@ -138,15 +138,15 @@ the top's bench goals stand on top-final-12's full run.
    * - setup and hold, flat across both levels
      - +14.0 ps (SS), +0.2 ps (FF)
      - top-final-12
-   * - static drop, top (limit 2.0%)
-     - VDD 0.99%, VSS 0.97%
-     - top-final-12
+   * - static drop, top (limit 2.0%), 50 um bump array
+     - VDD 1.64%, VSS 1.52%
+     - top-final-16, before its ECO
    * - static drop, partition (limit 0.4%)
      - VDD 0.33%, VSS 0.32%
      - part-final-5
    * - drop at 1.25 times the workload, both levels (limit 3%)
-     - VDD 1.65%, VSS 1.62%
-     - top-final-12, part-final-5
+     - VDD 2.46%, VSS 2.31%
+     - top-final-16, part-final-9
    * - power, functional workload at TT
      - 208.4 mW
      - top-final-12

@@ -144,6 +144,16 @@ reached.
      - 0
      - 0
      - 35,783 cells, 50.8%
+   * - part-final-9
+     - pni_part
+     - bb8c374
+     - GDS, sign-off
+     - +8.6 (SS, sign-off)
+     - 0
+     - +12.8 (FF, sign-off)
+     - 0
+     - 0
+     - 35,783 cells, 50.8%
    * - top-route-1
      - pni_top
      - 634da69, on part-final-3's views
@@ -314,6 +324,16 @@ reached.
      - 0
      - 3
      - −
+   * - top-final-16
+     - pni_top
+     - bb8c374, on part-final-6's views (committed)
+     - first ECO round routed clean; second round's route unfinished
+     - +25.8 (SS, extracted after the first round)
+     - −
+     - −19.6 (FF, shift, extracted after the first round)
+     - 0
+     - 0
+     - 23,877 own cells, 71.5% before the ECO
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -522,6 +542,11 @@ Records:
   M6 short at a partition's cover that stopped its detailed route.
 * ``top-final-15.rst``: the route's retry, and the M7 track 15 nm outside
   each cover's east edge whose via shorts to the cover.
+* ``part-final-9.rst``: the partition beside the top's three repairs,
+  signed off again with the same figures.
+* ``top-final-16.rst``: the first clean detailed route of the top on the
+  current flow, its first ECO round, and
+  sign-off of the routed database before its ECO with the 50 um bump map.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``wire-rc-1.rst``: each level's wire figures fitted to the extraction of

@@ -2,9 +2,9 @@
 
 Kestrel-PNI is the phase-noise and IQ impairment injector of one RF channel of a vector signal generator's baseband ASIC. It rotates a stream of eight complex 16-bit samples per clock (8 GS/s at 1.0 GHz) by a synthesized phase-noise phase (a sum of 512 software-loaded tones) plus an NCO frequency shift, then applies a 2x2 gain and phase imbalance matrix, a DC offset and saturation, with a fixed latency of 12 core cycles. It is built in ASAP7 for 1.0 GHz at the slow corner, as a top level (`pni_top`) holding eight copies of one hardened partition (`pni_part`), with full scan and March C- memory BIST through an IEEE 1149.1 TAP.
 
-![placement of the top, run top-final-12](runs/images/pni_top_final_12_placement.png)
+![placement of the top, run top-final-16 before its ECO](runs/images/pni_top_final_16_placement.png)
 
-The design is **not signed off**: the partition is, the top is not. `signoff/pending` holds no row, because the current flow has not yet given the top a final database for sign-off to judge; what is open is said below the table. The RTL is frozen (see `doc/specification.rst`, Status).
+The design is **not signed off**: the partition is, the top is not. `signoff/pending` holds no row, because the top has no final database from the current flow for sign-off to judge; what is open is said below the table. The RTL is frozen (see `doc/specification.rst`, Status) apart from the stream reset and MBIST status repairs of bb8c374.
 
 ## Targets and results
 
@@ -12,26 +12,30 @@ Figures come from the runs in `runs/README.rst`, where each names its commit. Sl
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +8.6 ps (SS), hold +12.8 ps (FF), SIGNOFF PASS, also under the release bars | part-final-7 (0102103) |
-| core clock, top | 1.0 GHz, met in every mode | setup +14.8 ps (SS), hold +0.2 ps (FF), met in every mode and corner, in flat timing too (+14.0 and +0.2 ps) | top-final-12 (d2d804e) |
+| core clock, partition | 1.0 GHz, setup and hold met in every mode at SS and FF | setup +8.6 ps (SS), hold +12.8 ps (FF), SIGNOFF PASS; also under the release bars in part-final-7 (0102103) | part-final-9 (bb8c374) |
+| core clock, top | 1.0 GHz, met in every mode | **not met** on the current RTL: the routed top before its ECO reads setup −4.2 ps (SS) and hold −30.7 ps (FF) in sign-off; the ECO's first round repaired its session to +28.3 and +5.0 ps, and its route did not finish. On the RTL before bb8c374: setup +14.8 ps, hold +0.2 ps | top-final-16 (bb8c374); top-final-12 (d2d804e) |
 | I/Q latency, port to port | at most 14 cycles, fixed | 12 cycles on every beat of every run | bench, sign-off goals (top) |
 | throughput | 8 samples per cycle | 8.000 | bench `workload` |
-| partition utilization | 52% at the final database | 50.82% | part-final-7 |
+| partition utilization | 52% at the final database | 50.82% | part-final-9 |
 | die | 2:1, wider than tall | 494.64 x 247.32 um, 122,334 um2 | top-final-12 |
 | channels between partitions | at most 12 um | 10.03 um (columns), 11.88 um (rows) | top-final-12 |
-| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the final database and GDS | top-final-12 |
+| keep-out | 40 x 40 um, no cells, no M1 to M7 | no cell and no M1 to M7 shape in the database and GDS | top-final-16 (before its ECO), top-final-12 |
 | SLVT share of cells | at most 35% | 2.4% of 312,875 cells | part-final-5, top-final-12 |
 | cells in all | about 230,000 (estimate) | 312,875 in the final netlists (8 x 35,811 and the top's own 26,387) | part-final-5, top-final-12 |
 | scan chains | 4 a partition, 4 at the top, within 2% | partition 687 to 688 (0.15%), top 1,077 to 1,078 (0.09%), traced on the final databases | part-final-5, top-final-12 |
 | scan shift on the final netlist | every chain flushes | all 4 of the partition and all 36 of the top | part-final-5, top-final-12 |
-| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed, through the TAP on the final top netlist | top-final-12 |
-| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33% (part-final-7); top VDD 0.99%, VSS 0.97% (top-final-12) | part-final-7, top-final-12 |
-| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 1.65%, VSS 1.62% | part-final-5, top-final-12 |
+| MBIST on every macro, final netlist | passing | 16 of 16 macros done, none failed (status 0x55555555), captured 720 ns after Update-IR through the repaired TAP | top-final-16 (netlist before its ECO); top-final-12 |
+| static IR drop per rail | 0.4% partition, 2.0% top | partition VDD 0.33%; top VDD 1.64%, VSS 1.52% from 25 VDD and 25 VSS bumps in a square array at a 50 um pitch | part-final-9, top-final-16 (before its ECO) |
+| static drop at 1.25 times the heavier of workload and MBIST | 3% per rail, both levels added | VDD 2.46%, VSS 2.31% (top 2.05% and 1.91%, partition 0.41% and 0.40%), from the 50 um bump array | part-final-9, top-final-16 (before its ECO) |
 | DRC and LVS | no class of error beyond a stock block's | partition passes both; top passes LVS, and DRC on the 250 of 1,250 windows that the check draws | part-final-5, top-final-12 |
 
-The partition is signed off: run part-final-7 (`runs/part-final-7.rst`) built it inside `make signoff` from an empty build directory with commit 0102103, and sign-off's full run gives SIGNOFF PASS (29 checks passed, the committed views among them), as does a run under `--release` on the same database (30 passed). Its figures equal those of part-final-6 (bda495b), since the partition's RTL and flow have not changed, and part-final-8 (e27b42d) repeated them once more. The rows that name part-final-5 and top-final-12 were measured together on the earlier partition, whose views top-final-12 uses.
+The partition is signed off: run part-final-9 (`runs/part-final-9.rst`) built it inside `make signoff` from an empty build directory with commit bb8c374, and sign-off's full run gives SIGNOFF PASS (29 checks passed, the committed views among them). Its figures equal those of part-final-7 (0102103), which also passed under `--release`, since the partition's RTL and flow have not changed. The rows that name part-final-5 and top-final-12 were measured together on the earlier partition and the top's RTL before bb8c374.
 
-The top is **not signed off**. Its last final database is run top-final-12 (RTL 1444570, `runs/top-final-12.rst`), made in three steps by three flow commits from one another's databases. Sign-off's full run on it gives SIGNOFF OPEN (28 checks passed, electrical open: 10 pins over the slew limit, worst 494 ps at SS on the register read data net). Its causes are fixed in the RTL and the flow since: the top register read is registered beside its sources (9a831c3), the stages use wire figures fitted to extraction (bda495b, run wire-rc-1), the south, middle and north strips get one clock region a column (ad7729c), the slew repair from global route on sees the scan enable nets (63a0069), and the top reads the partition's abstract so that the global router leaves M7 open over the partitions (4601ac6). Run top-final-13 (`runs/top-final-13.rst`) takes these through routing on part-final-5's views. No single commit has yet rebuilt the top to GDS and sign-off from an empty build directory. Runs top-final-14 (0102103) and top-final-15 (e27b42d) are `make signoff` from an empty build directory with both levels side by side. Both stopped at the top's detailed route on one M6 short of `net8664` against the cover that the top draws over `g_part[2]`, which the router kept through 64 passes and, in top-final-15, through two retries with the net's wire taken out. The cause is a via on the M7 track 15 nm outside the east edge of every partition's cover, whose M6 plate reaches 27 nm (`runs/top-final-15.rst`). The macro stage closes the M7 tracks beside each cover edge from 248f3fc on. The ECO rounds, sign-off and project checks have not run on the current flow, and `make signoff` has not yet been timed to its end; top-final-14 reached the end of its detailed route 59 minutes after the start.
+Commit bb8c374 repairs three faults of the top. The stream port registers take the core reset at the first `clk` edge after `rst_n` falls, so `m_axis_iq` no longer carries beats taken before the reset (or random lanes after power-up) for three edges. The TAP takes a macro's fail bit only once its done has been high for a whole `tck` cycle, so a capture can no longer read done with the old fail, and the earliest capture moves to 714 ns after Update-IR at 50 MHz. The drop analysis feeds a square bump array at a 50 um pitch (25 VDD and 25 VSS bumps), where the earlier map stood bumps 25 um apart along each row. The bench checks the port from the second edge of each core reset and fails on the RTL before the repair; `make check-status-crossing` runs the TAP with synchronizers that take a changing bit late at random and finds 339 incoherent captures on the TAP before the repair and none after (`doc/verification.rst`).
+
+The top is **not signed off**. Run top-final-16 (`runs/top-final-16.rst`) is `make signoff` from an empty build directory with bb8c374. Its detailed route came out clean after seven passes, so the M7 tracks that the macro stage closes beside each partition's cover (248f3fc) removed the short that stopped top-final-14 and top-final-15. Its first ECO round repaired the extracted route in its sessions (setup −4.9 to +28.3 ps, hold −11.0 to +5.0 ps at FF), and its routing session stopped after 63 minutes on a pin without an access point (DRT-1231); the second attempt, with that pin's net unrouted too, came out clean. The second round's sessions read that route as extracted at setup +25.8 ps (SS) and hold −2.5 ps (FF, func) and −19.6 ps (shift), and repaired hold with 10 cells; its routing session had not ended when this record was written. The run therefore has no final database yet, and `make signoff` has not been timed to its end.
+
+Sign-off's full run on that route before its ECO (finished in a copy of the build directory) gives SIGNOFF FAIL. It passes bench, gatesim, crossings, equiv, rtl, lvs, routing, grid, power, ir and the rest, and fails slack (setup −4.2 ps, hold −30.7 ps), electrical (30 pins over the slew limit at SS) and clocks (port registers 71.5 ps from the mean), which the ECO rounds are built to repair, and macros: the layout holds the partition's abstract without its M6 cover, which the floorplan stage takes out so that the global router leaves M7 open over the partitions (4601ac6), and sign-off finds that it differs from the committed LEF. That miss stands until the cover is back in the final database's master. The GDS merge of that copy also found that KLayout read the floorplan stage's abstract beside the DEF; 068fcba makes it read the listed LEFs alone.
 
 ## Layout of the repository
 
@@ -55,7 +59,7 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 
 | command | what it does |
 |---|---|
-| `make check` | the test command: sign-off function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through placement with its checks, `signoff --early` on both levels, the floorplan check, the four-state check and the wire fit's synthetic case, each also on a planted fault |
+| `make check` | the test command: sign-off function checks of both levels (lock, design, bench, coverage, mutants), the partition's flow through placement with its checks, `signoff --early` on both levels, the floorplan check, the four-state check, the MBIST status crossing and the wire fit's synthetic case, each also on a planted fault |
 | `make part-final` | the partition to GDS, with its views for the top (LEF, Liberty per corner) |
 | `make top-final top-views` | the top to GDS, with its hand-off views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each, then the project's checks and their planted faults; it takes hours |
@@ -63,6 +67,6 @@ The flow uses Yosys (with `read_slang`), OpenROAD, KLayout, Verilator and Icarus
 | `make clock-branches` | the top's clk insertion and skew by branch at SS, TT and FF; fails above 50 ps at SS (92.7 ps on top-final-12) and is not part of `make signoff` |
 | `make wire-rc WIRE_RC_PART_RUN=... WIRE_RC_TOP_RUN=...` | fits each level's wire resistance and capacitance to its final database's extraction and writes `flow/rc_pni_part.tcl` and `flow/rc_pni_top.tcl` (run wire-rc-1) |
 
-`make top-final` runs the top's stages in order: the detailed route, then up to three ECO rounds on the extracted layout (four repair sessions and one routing session each; a round that finds nothing to repair adds no cell and routes nothing), then the finishing stage. The top is built on the partition's LEF and Liberty views committed in `views/pni_part/`, so `make signoff` builds both levels side by side. The partition's sign-off follows its build and holds the committed views equal to the ones just built from its final database (`make part-views-release` renews them after a partition change). The top's GDS merge then waits for the partition's layout, and the project's checks run beside the top's sign-off. `make signoff SIGNOFF_RECORD=1` also writes the run's figures into `runs/signoff.csv`, for the first run after a change that moves them. The stage times of part-final-7, top-final-13 and top-final-14 are in their records.
+`make top-final` runs the top's stages in order: the detailed route, then up to three ECO rounds on the extracted layout (four repair sessions and one routing session each; a round that finds nothing to repair adds no cell and routes nothing), then the finishing stage. The top is built on the partition's LEF and Liberty views committed in `views/pni_part/`, so `make signoff` builds both levels side by side. The partition's sign-off follows its build and holds the committed views equal to the ones just built from its final database (`make part-views-release` renews them after a partition change). The top's GDS merge then waits for the partition's layout, and the project's checks run beside the top's sign-off. `make signoff SIGNOFF_RECORD=1` also writes the run's figures into `runs/signoff.csv`, for the first run after a change that moves them. The stage times of part-final-9, top-final-13 and top-final-16 are in their records.
 
 Every stage writes a database under `build/` and is redone only when the content of its inputs changes. Every stage runs at the thread count pinned in the make files (8 at both levels, `PART_THREADS` and `TOP_THREADS`), so that runs repeat exactly; a `NUM_THREADS` given to make reaches only the sign-off command's jobs in `make signoff`.
