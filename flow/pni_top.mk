@@ -411,7 +411,8 @@ TOP_ECO_SETTINGS = $(TOP_HOLD) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) 
   TOP_ECO_SETUP_MARGIN_PS=$(TOP_ECO_SETUP_MARGIN_PS) TOP_ECO_NEIGHBOUR_UM=$(TOP_ECO_NEIGHBOUR_UM) \
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) \
   TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \
-  TOP_ECO_PADDING_SITES=$(TOP_ECO_PADDING_SITES) TOP_ECO_TREE_SLEW_PS=$(TOP_ECO_TREE_SLEW_PS) $(TOP_REPAIR_VIEWS)
+  TOP_ECO_PADDING_SITES=$(TOP_ECO_PADDING_SITES) TOP_ECO_TREE_SLEW_PS=$(TOP_ECO_TREE_SLEW_PS) \
+  TOP_ECO_NO_ACCESS=$(TOP_ECO_NO_ACCESS) $(TOP_REPAIR_VIEWS)
 
 # Two rounds: the second repairs the first round's route as extracted, since
 # a net that the first adds is timed from placement until it is routed
@@ -462,6 +463,8 @@ TOP_ECO_ROUTE_END_ITER ?=
 # a routing session that stops on a pin without an access point (DRT-1231)
 # is run again with that pin's net unrouted as well, this many times in all
 TOP_ECO_ROUTE_ATTEMPTS := 3
+# pins known to stop a routing session so, whose nets every session unroutes
+TOP_ECO_NO_ACCESS := flow/top_no_access.txt
 
 top-eco: $(TOP_DIR)/$(TOP_FINISH_FROM).odb
 .PHONY: top-eco
@@ -488,7 +491,7 @@ endef
 define top_eco_stage
 $(TOP_DIR)/stamps/$(1).stamp: $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_INPUTS = flow/top_eco.tcl flow/top_guides.tcl flow/top_case.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) $(TOP_SDC) \
-  $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
+  $(TOP_ECO_NO_ACCESS) $(TOP_DIR)/$(TOP_ECO_FROM_$(1)).odb
 $(TOP_DIR)/stamps/$(1).stamp: STAGE_SETTINGS = $(TOP_ECO_SETTINGS) $(TOP_CORNERS) \
   TOP_ECO_SLEW_FREE_PORTS="$(TOP_ECO_SLEW_FREE_PORTS_$(1))" TOP_ECO_WIRE_SCALE="$(TOP_ECO_WIRE_SCALE_$(1))" \
   $(if $(filter 5_3_eco_tree $(TOP_ECO_ROUTES),$(1)),TOP_ROUTE_END_ITER=$(TOP_ECO_ROUTE_END_ITER))
@@ -526,7 +529,7 @@ top-final: $(TOP_DIR)/final.gds $(TOP_DIR)/reports/6_final.png $(TOP_DIR)/report
 
 $(TOP_DIR)/stamps/6_final.stamp: $(TOP_DIR)/$(TOP_FINISH_FROM).odb
 $(TOP_DIR)/stamps/6_final.stamp: STAGE_INPUTS = flow/top_finish.tcl flow/top_guides.tcl $(TOP_CORNER_INPUTS) $(TOP_LOAD) \
-  $(TOP_SDC) $(TOP_DIR)/$(TOP_FINISH_FROM).odb
+  $(TOP_SDC) $(TOP_PART_LEF) $(TOP_DIR)/$(TOP_FINISH_FROM).odb
 $(TOP_DIR)/stamps/6_final.stamp: STAGE_SETTINGS = $(TOP_FINISH_SETTINGS) $(TOP_CORNERS)
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/6_final.stamp

@@ -112,11 +112,28 @@ proc route_changed {stage from} {
     }
   }
 
-  # pins that an earlier attempt of this stage left without an access point
+  # pins that an earlier attempt of this stage left without an access point,
+  # after the pins of the committed list, which stopped a routing session
+  # of an earlier run whose inputs were the same; a session that changed no
+  # cell routes nothing, so it unroutes none of them
   set retried 0
-  if {[file exists $reports/${stage}_no_access.txt]} {
-    set file [open $reports/${stage}_no_access.txt]
-    foreach name [split [string trim [read $file]] \n] {
+  set names {}
+  if {![file exists $::env(TOP_ECO_NO_ACCESS)]} {
+    error "no list $::env(TOP_ECO_NO_ACCESS)"
+  }
+  foreach list [list $::env(TOP_ECO_NO_ACCESS) $reports/${stage}_no_access.txt] {
+    if {[file exists $list]} {
+      set file [open $list]
+      foreach line [split [read $file] \n] {
+        if {[string trim $line] ne "" && ![string match #* $line]} {
+          lappend names [string trim $line]
+        }
+      }
+      close $file
+    }
+  }
+  if {[llength $changed]} {
+    foreach name $names {
       set slash [string last / $name]
       set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
       if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]] eq "NULL"} {
@@ -128,7 +145,6 @@ proc route_changed {stage from} {
         incr retried
       }
     }
-    close $file
   }
   # a failed routing session's database is taken up again as it stands, so
   # that the router goes on from its last pass rather than from the start

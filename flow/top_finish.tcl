@@ -6,6 +6,54 @@ read_mode_sdc $::env(TOP_ROUTE_SDC)
 set block [ord::get_db_block]
 set reports $out/reports
 
+# partition cover
+# The floorplan stage read the partition's abstract without its cover, for
+# the global router, and the macro stage drew the cover as obstructions of
+# the top, which every routing session kept clear. The master takes the
+# cover back here, so that the final database holds the partition as its LEF
+# gives it, and every obstruction of the master is compared with that LEF.
+set tech [ord::get_db_tech]
+set part_master [[ord::get_db] findMaster $part]
+set cover [odb::dbStringProperty_find $block part_cover]
+if {$part_master eq "NULL" || $cover eq "NULL"} {
+  error "the database has no $part master or no part_cover"
+}
+set cover_rects [lassign [$cover getValue] cover_name]
+foreach {x1 y1 x2 y2} $cover_rects {
+  if {[odb::dbBox_create $part_master [$tech findLayer $cover_name] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]] eq "NULL"} {
+    error "the $part master took no $cover_name cover"
+  }
+}
+
+proc obstruction_key {layer x1 y1 x2 y2} {
+  return [format "%s %.4f %.4f %.4f %.4f" $layer $x1 $y1 $x2 $y2]
+}
+set in_db {}
+foreach box [$part_master getObstructions] {
+  lappend in_db [obstruction_key [[$box getTechLayer] getName] \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set file [open $::env(TOP_PART_LEF)]
+set in_lef {}
+set in_obs 0
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set in_obs 1
+  } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+    set in_obs 0
+  } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+  } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;\s*$} $line -> x1 y1 x2 y2]} {
+    lappend in_lef [obstruction_key $layer $x1 $y1 $x2 $y2]
+  } elseif {$in_obs && [string trim $line] ne ""} {
+    error "$::env(TOP_PART_LEF): obstruction line not read: $line"
+  }
+}
+close $file
+if {[llength $in_lef] == 0 || [lsort $in_db] ne [lsort $in_lef]} {
+  error "the $part master's obstructions differ from $::env(TOP_PART_LEF):\n  database: [lsort $in_db]\n  LEF: [lsort $in_lef]"
+}
+puts "$part master: [llength $in_db] obstructions, as in $::env(TOP_PART_LEF)"
+
 # fill
 set cells_before [llength [$block getInsts]]
 filler_placement $::env(TOP_FILL_CELLS)
