@@ -166,9 +166,10 @@ The readies (``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``)
 fall within four ``aclk`` edges after ``rst_n`` falls. An access in progress
 then, including one taken in those edges, ends with SLVERR (RDATA 0), unless
 its answer reached the interface before the readies fell, in which case it
-ends with that answer. A read held behind a write starts when the write response has
-been taken. If the core is in reset then, the read waits and is carried out
-once the core has left reset. The register interface accepts accesses again
+ends with that answer. A read held behind a write starts at most four
+``aclk`` edges after the write response has been taken. If the readies have
+fallen for a core reset by then, the read waits and is carried out once the
+core has left reset. The register interface accepts accesses again
 within 12 ``aclk`` cycles of E.
 
 A core reset while the engines run may leave the phase of a tone whose slot
@@ -534,12 +535,14 @@ memory. done is 1 once a test has ended since the last core reset, and fail
 is 1 if that test found a wrong word. A capture that shows done also shows
 that test's fail bit, at any ``tck`` phase. Both read 0 after a core reset,
 from an accepted MBIST_START until the test ends, and while a test runs.
-The status reaches the TAP three ``clk`` cycles after the test ends and
-shows done three ``tck`` cycles later (two synchronizer stages, then one
-cycle for which done must be steady before fail is taken). The Capture-DR
-edge must therefore come at least 653 ``clk`` cycles and three ``tck``
-cycles, plus 1 ns, after the ``tck`` edge that leaves Update-IR of
-MBIST_START (714 ns at a 50 MHz ``tck``).
+The status reaches the TAP three ``clk`` cycles after the test ends. It
+passes two synchronizer stages, and done must then be steady for one
+``tck`` cycle before fail is taken. The Capture-DR edge must be at least
+the fourth rising edge of ``tck`` after the status reaches the TAP, which is
+653 ``clk`` cycles plus 1 ns after the ``tck`` edge that leaves Update-IR of
+MBIST_START (714 ns at a 50 MHz ``tck`` that runs throughout). With ``tck``
+stopped, at least one rising edge in Run-Test/Idle must come after that
+time, before Select-DR-Scan.
 
 MBIST may be started while the engines run. While it runs the engines take
 no term (Φ of a frame that overlaps the test is undefined) and table

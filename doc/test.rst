@@ -434,14 +434,17 @@ rising edge. ``test_mode`` and ``scan_en`` are low.
    the status is taken at this edge), then 32 cycles that each read one bit
    of ``tdo`` at the rising edge, with ``tms`` 0 on the first 31 and 1 on the
    last (Exit1-DR), then ``tms`` 1 (Update-DR) and 0 (Run-Test/Idle). The
-   edge that takes the status must come at least 653 ``clk`` cycles and
-   three ``tck`` cycles, plus 1 ns, after edge 10 of MBIST_START: 714 ns at
-   a 50 MHz ``tck``. The 653 cycles are the latest start (7), the test (643)
-   and three ``clk`` registers that carry the status to the TAP. The three
-   ``tck`` cycles are the two synchronizer stages and the cycle for which
-   done must be high before its fail bit is taken.
+   Capture-DR edge must be at least the fourth rising edge of ``tck`` after
+   the status reaches the TAP, which is 653 ``clk`` cycles plus 1 ns after
+   edge 10 of MBIST_START (714 ns at a 50 MHz ``tck`` that runs
+   throughout). With ``tck`` stopped, at least one rising edge in
+   Run-Test/Idle must come after that time, before Select-DR-Scan. The 653
+   cycles are the latest start (7), the test (643) and three ``clk``
+   registers that carry the status to the TAP. The four edges are the two
+   synchronizer stages, the cycle for which done must be high before its
+   fail bit is taken, and the capture itself.
 
-At a 50 MHz ``tck`` the simulation captures the status 720 ns after edge 10,
+At a 50 MHz ``tck`` that runs throughout, the simulation captures the status 720 ns after edge 10,
 which is 36 ``tck`` cycles. Done and fail read 0 while a test runs and after
 a core reset. March C- leaves every table word zero, so the tables must be
 loaded again before functional use.
