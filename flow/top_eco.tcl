@@ -155,7 +155,9 @@ proc route_changed {stage from} {
       }
     }
   }
+  set widened 0
   if {[llength $changed]} {
+    set widened [widen_cover_edge_guides [dict keys $nets]]
     set_routing_layers -signal M2-M7 -clock $::env(TOP_ROUTE_CLOCK_LAYERS)
     set_thread_count $::env(NUM_THREADS)
     # the router's passes, capped as in the detailed route when asked
@@ -174,20 +176,21 @@ proc route_changed {stage from} {
   foreach inst $changed {
     odb::dbProperty_destroy [odb::dbBoolProperty_find $inst eco_changed]
   }
-  return [list [llength $changed] [dict size $nets] $neighbours $retried]
+  return [list [llength $changed] [dict size $nets] $neighbours $retried $widened]
 }
 
 # routing session
 if {$step eq "route"} {
   set mode func
   read_mode_sdc flow/sdc/${top}_func.sdc
-  lassign [route_changed $stage $::env(TOP_ECO_FROM)] cells nets neighbours retried
+  lassign [route_changed $stage $::env(TOP_ECO_FROM)] cells nets neighbours retried widened
   save_eco_stage $stage
   set file [open $reports/${stage}_summary.txt w]
   puts $file "cells_changed $cells"
   puts $file "nets_rerouted $nets"
   puts $file "neighbour_nets $neighbours"
   puts $file "no_access_nets $retried"
+  puts $file "cover_edge_guides $widened"
   close $file
   exit
 }
