@@ -146,6 +146,19 @@ proc route_changed {stage from} {
       }
     }
   }
+  # M7 over the covers' edge gcells, and the nets with a guide there
+  set edge_tracks 0
+  set edge_nets 0
+  set edge_clocked 0
+  if {[llength $changed]} {
+    lassign [close_cover_edge_tracks] edge_tracks crossing edge_clocked
+    foreach net $crossing {
+      if {![dict exists $nets $net]} {
+        dict set nets $net 1
+        incr edge_nets
+      }
+    }
+  }
   # a failed routing session's database is taken up again as it stands, so
   # that the router goes on from its last pass rather than from the start
   if {![string match *_failed $from]} {
@@ -155,9 +168,7 @@ proc route_changed {stage from} {
       }
     }
   }
-  set widened 0
   if {[llength $changed]} {
-    set widened [widen_cover_edge_guides [dict keys $nets]]
     set_routing_layers -signal M2-M7 -clock $::env(TOP_ROUTE_CLOCK_LAYERS)
     set_thread_count $::env(NUM_THREADS)
     # the router's passes, capped as in the detailed route when asked
@@ -176,21 +187,23 @@ proc route_changed {stage from} {
   foreach inst $changed {
     odb::dbProperty_destroy [odb::dbBoolProperty_find $inst eco_changed]
   }
-  return [list [llength $changed] [dict size $nets] $neighbours $retried $widened]
+  return [list [llength $changed] [dict size $nets] $neighbours $retried $edge_tracks $edge_nets $edge_clocked]
 }
 
 # routing session
 if {$step eq "route"} {
   set mode func
   read_mode_sdc flow/sdc/${top}_func.sdc
-  lassign [route_changed $stage $::env(TOP_ECO_FROM)] cells nets neighbours retried widened
+  lassign [route_changed $stage $::env(TOP_ECO_FROM)] cells nets neighbours retried edge_tracks edge_nets edge_clocked
   save_eco_stage $stage
   set file [open $reports/${stage}_summary.txt w]
   puts $file "cells_changed $cells"
   puts $file "nets_rerouted $nets"
   puts $file "neighbour_nets $neighbours"
   puts $file "no_access_nets $retried"
-  puts $file "cover_edge_guides $widened"
+  puts $file "cover_edge_tracks_closed $edge_tracks"
+  puts $file "cover_edge_nets $edge_nets"
+  puts $file "cover_edge_gcells_left_for_clocks $edge_clocked"
   close $file
   exit
 }

@@ -29,19 +29,24 @@ proc drop_repeated_guides {} {
   return $dropped
 }
 
-# M7 guides beside the partition covers
-# The global router counts a gcell that a cover's edge cuts as open on the
-# cover layer. In run top-final-17 the second ECO round's repair sent
-# net12894 down M7 over g_part[2] to M6 in the gcell that holds that cover's
-# east edge, where 67 nm of M6 lies outside the cover and the one M7 track
-# there is closed by the macro stage, so every via that the detailed router
-# could place inside the guides overlapped the cover: 64 passes and two
-# retries left the short. Where the part of such a gcell outside the cover
-# holds no track of the layer above whose via clears the cover, a guide of
-# a net on either layer in that gcell column over the cover's rows gets a
-# twin in the next column outward, so that the detailed router can change
-# layer there. Gives the guides added.
-proc widen_cover_edge_guides {nets} {
+# M7 beside and over the partition covers' edges
+# In run top-final-17 the second ECO round's repair sent net12894 down M7
+# over g_part[2] to M6 in the gcell column that holds that cover's east
+# edge, and the detailed router dropped its via on the track 49 nm inside
+# the edge, over the cover: 64 passes and two retries left the short, and
+# so did a twin of its guides in the next column outward. A via's M6 shape
+# must keep the wide-metal spacing of the kit's table from a cover (72 nm,
+# where the macro stage allows for the 32 nm of a narrow wire), so no M7
+# track of that gcell column can take a via there. Each routing session
+# therefore closes, over a cover's height, the M7 tracks within that
+# spacing of its edges that the macro stage left open, and, where the part
+# of an edge gcell column outside the cover holds no track whose via
+# clears the cover, the M7 tracks of that column over the cover. The
+# detailed router has kept clear of closed tracks in every route since the
+# macro stage began to close them. Gives the tracks closed and the signal
+# nets with an M7 guide over them, whose wires the caller routes again; an
+# edge where a clock net has such a guide is left as it is and counted.
+proc close_cover_edge_tracks {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set property [odb::dbStringProperty_find $block part_cover]
@@ -66,84 +71,127 @@ proc widen_cover_edge_guides {nets} {
   if {$reach == 0} {
     error "no via joins [$layer getName] to [$above getName]"
   }
-  set clear [expr {$reach + [$layer getSpacing]}]
+  set half_width [expr {[$above getWidth] / 2}]
   set tracks [[$block findTrackGrid $above] getGridX]
   set columns [$grid getGridX]
 
-  # the covers are the cover layer's obstructions inside a partition; each
-  # closed column is given as its x span, its twin's and the cover's rows
+  # the covers are the cover layer's obstructions inside a partition; the
+  # layer above's obstructions are the tracks already closed
   set parts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend parts [$inst getBBox]
     }
   }
-  set closed {}
+  set covers {}
+  set shut {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $above} {
+      dict set shut [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+    }
     if {[$box getTechLayer] ne $layer} {
       continue
     }
-    set inside 0
     foreach part $parts {
       if {[$box xMin] >= [$part xMin] && [$box xMax] <= [$part xMax] &&
           [$box yMin] >= [$part yMin] && [$box yMax] <= [$part yMax]} {
-        set inside 1
+        lappend covers [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+          [expr {$reach + [$layer getSpacing [$box getDX] [$box getDY]]}]]
       }
-    }
-    if {!$inside} {
-      continue
-    }
-    set west 0
-    set east 0
-    for {set i 0} {$i < [llength $columns]} {incr i} {
-      if {[lindex $columns $i] <= [$box xMin]} {
-        set west $i
-      }
-      if {[lindex $columns $i] <= [$box xMax]} {
-        set east $i
-      }
-    }
-    set west_open 0
-    set east_open 0
-    foreach x $tracks {
-      if {$x >= [lindex $columns $west] && $x <= [$box xMin] - $clear} {
-        incr west_open
-      }
-      if {$x >= [$box xMax] + $clear && $x < [lindex $columns [expr {$east + 1}]]} {
-        incr east_open
-      }
-    }
-    if {$west_open == 0 && [$box xMin] > [lindex $columns $west] && $west > 0} {
-      lappend closed [list [lindex $columns $west] [lindex $columns [expr {$west + 1}]] \
-        [lindex $columns [expr {$west - 1}]] [lindex $columns $west] [$box yMin] [$box yMax]]
-    }
-    if {$east_open == 0 && [$box xMax] > [lindex $columns $east] && $east + 2 < [llength $columns]} {
-      lappend closed [list [lindex $columns $east] [lindex $columns [expr {$east + 1}]] \
-        [lindex $columns [expr {$east + 1}]] [lindex $columns [expr {$east + 2}]] [$box yMin] [$box yMax]]
     }
   }
 
-  set added 0
-  foreach net $nets {
+  # the zones to close, as open x intervals of track centres and the
+  # cover's rows
+  set zones {}
+  foreach cover $covers {
+    lassign $cover x_low y_low x_high y_high clear
+    set west 0
+    set east 0
+    for {set i 0} {$i < [llength $columns]} {incr i} {
+      if {[lindex $columns $i] <= $x_low} {
+        set west $i
+      }
+      if {[lindex $columns $i] <= $x_high} {
+        set east $i
+      }
+    }
+    set west_start [lindex $columns $west]
+    set east_start [lindex $columns $east]
+    set east_end [expr {$east + 1 < [llength $columns] ? [lindex $columns [expr {$east + 1}]] : [[$block getDieArea] xMax]}]
+    set west_open 0
+    set east_open 0
+    foreach x $tracks {
+      if {$x >= $west_start && $x <= $x_low - $clear} {
+        incr west_open
+      }
+      if {$x >= $x_high + $clear && $x < $east_end} {
+        incr east_open
+      }
+    }
+    set inner [expr {$west_open == 0 && $x_low > $west_start ? [lindex $columns [expr {$west + 1}]] : $x_low + $reach}]
+    lappend zones [list [expr {$x_low - $clear}] [expr {min($inner, $x_high)}] $y_low $y_high]
+    set inner [expr {$east_open == 0 && $x_high > $east_start ? $east_start - 1 : $x_high - $reach}]
+    lappend zones [list [expr {max($inner, $x_low)}] [expr {$x_high + $clear}] $y_low $y_high]
+  }
+
+  # the nets with a guide on the layer above over a zone
+  set users {}
+  foreach net [$block getNets] {
     foreach guide [$net getGuides] {
-      set guide_layer [$guide getLayer]
-      if {$guide_layer ne $layer && $guide_layer ne $above} {
+      if {[$guide getLayer] ne $above} {
         continue
       }
       set box [$guide getBox]
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
       odb::delete_Rect $box
-      foreach column $closed {
-        lassign $column start end twin_start twin_end low high
-        if {$x1 >= $start && $x2 <= $end && $y2 > $low && $y1 < $high} {
-          set twin [odb::new_Rect $twin_start $y1 $twin_end $y2]
-          odb::dbGuide_create $net $guide_layer $guide_layer $twin 0
-          odb::delete_Rect $twin
-          incr added
+      for {set i 0} {$i < [llength $zones]} {incr i} {
+        lassign [lindex $zones $i] start end low high
+        if {$x1 < $end && $x2 > $start && $y1 < $high && $y2 > $low} {
+          dict lappend users $i $net
         }
       }
     }
   }
-  return $added
+
+  set closed 0
+  set nets {}
+  set clocked 0
+  for {set i 0} {$i < [llength $zones]} {incr i} {
+    lassign [lindex $zones $i] start end low high
+    set zone_nets [expr {[dict exists $users $i] ? [lsort -unique [dict get $users $i]] : {}}]
+    set clock 0
+    foreach net $zone_nets {
+      if {[$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} {
+      incr clocked
+      continue
+    }
+    set added 0
+    foreach x $tracks {
+      if {$x <= $start || $x >= $end} {
+        continue
+      }
+      set rect [list [expr {$x - $half_width}] $low [expr {$x + $half_width}] $high]
+      if {![dict exists $shut $rect]} {
+        odb::dbObstruction_create $block $above {*}$rect
+        dict set shut $rect 1
+        incr added
+      }
+    }
+    # nets over a zone that was closed before keep their wires
+    if {$added > 0} {
+      incr closed $added
+      foreach net $zone_nets {
+        if {[$net getSigType] ni {POWER GROUND}} {
+          dict set nets $net 1
+        }
+      }
+    }
+  }
+  return [list $closed [dict keys $nets] $clocked]
 }
