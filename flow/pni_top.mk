@@ -412,7 +412,7 @@ TOP_ECO_SETTINGS = $(TOP_HOLD) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) 
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) \
   TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \
   TOP_ECO_PADDING_SITES=$(TOP_ECO_PADDING_SITES) TOP_ECO_TREE_SLEW_PS=$(TOP_ECO_TREE_SLEW_PS) \
-  TOP_ECO_NO_ACCESS=$(TOP_ECO_NO_ACCESS) $(TOP_REPAIR_VIEWS)
+  TOP_ECO_NO_ACCESS=$(TOP_ECO_NO_ACCESS) TOP_ECO_HOLD_WIRE_SCALE=$(TOP_ECO_HOLD_WIRE_SCALE) $(TOP_REPAIR_VIEWS)
 
 # Two rounds: the second repairs the first round's route as extracted, since
 # a net that the first adds is timed from placement until it is routed
@@ -447,13 +447,16 @@ TOP_ECO_SLEW_FREE_PORTS_5_5_eco_func := $(TOP_SLEW_FREE_PORTS)
 TOP_ECO_SLEW_FREE_PORTS_5_10_eco2_func := $(TOP_SLEW_FREE_PORTS)
 TOP_ECO_SLEW_FREE_PORTS_5_15_eco3_func := $(TOP_SLEW_FREE_PORTS)
 # the factor on the fitted resistance and capacitance per micron for the nets
-# that a functional session adds or changes: the 90th percentile of extracted
-# over fitted estimate for the top's nets of 100 to 150 um (top-final-12). The
-# hold sessions keep the fitted figures, since a longer estimate hides hold
-# misses
+# that a functional session's slew and setup repairs add or change: the 90th
+# percentile of extracted over fitted estimate for the top's nets of 100 to
+# 150 um (top-final-12)
 TOP_ECO_WIRE_SCALE_5_5_eco_func := 1.3
 TOP_ECO_WIRE_SCALE_5_10_eco2_func := 1.3
 TOP_ECO_WIRE_SCALE_5_15_eco3_func := 1.3
+# the factor for every session's hold repair, since a longer estimate hides
+# hold misses: the 10th percentile of the wire fit's capacitance residuals
+# (-32.8%, wire-rc-1)
+TOP_ECO_HOLD_WIRE_SCALE := 0.67
 TOP_FINISH_FROM := 5_19_eco3_route
 # a cap on the routing sessions' passes, as for the detailed route; empty
 # leaves the router its own count. A capped session that ends with

@@ -573,13 +573,13 @@ if {$mode eq "shift"} {
 # read 134 and 89 ps. A factor in the setting scales the estimate's
 # resistance and capacitance per micron for the nets that this session adds
 # or changes, on top of the figures fitted to extraction.
+set file [open flow/rc_$top.tcl]
+set text [read $file]
+close $file
+if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> res cap]} {
+  error "flow/rc_$top.tcl sets no signal wire resistance and capacitance"
+}
 if {[info exists ::env(TOP_ECO_WIRE_SCALE)] && $::env(TOP_ECO_WIRE_SCALE) ne ""} {
-  set file [open flow/rc_$top.tcl]
-  set text [read $file]
-  close $file
-  if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> res cap]} {
-    error "flow/rc_$top.tcl sets no signal wire resistance and capacitance"
-  }
   set scale $::env(TOP_ECO_WIRE_SCALE)
   set_wire_rc -signal -resistance [expr {$res * $scale}] -capacitance [expr {$cap * $scale}]
 }
@@ -646,6 +646,16 @@ if {$setup_miss || $hold_miss || $slew_miss} {
       set_dont_use [get_lib_cells *_ASAP7_75t_SL]
     }
   }
+  # A net on which the hold repair tries a buffer and takes it back keeps
+  # the placement estimate in place of its extracted parasitics. In the
+  # third round of top-final-18 the estimate of in_valid[4]_reg/QN with the
+  # slew repair's scale (15.3 fF, where extraction gives 8.7) read
+  # in_data[128]_reg/SI at +12.6 ps, so the session ended with no buffer on
+  # a hold miss of -2.5 ps at FF that each round's extraction found again.
+  # The hold repair therefore estimates with shorter wires than the fit, so
+  # that such an estimate errs on the safe side.
+  set_wire_rc -signal -resistance [expr {$res * $::env(TOP_ECO_HOLD_WIRE_SCALE)}] \
+    -capacitance [expr {$cap * $::env(TOP_ECO_HOLD_WIRE_SCALE)}]
   repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -skip_pin_swap -skip_gate_cloning \
     -skip_buffer_removal
 
