@@ -412,7 +412,8 @@ TOP_ECO_SETTINGS = $(TOP_HOLD) TOP_ROUTE_CLOCK_LAYERS=$(TOP_ROUTE_CLOCK_LAYERS) 
   TOP_CTS_DELAY_BUFFER=$(TOP_CTS_DELAY_BUFFER) TOP_CTS_BALANCE_PS=$(TOP_CTS_BALANCE_PS) \
   TOP_CTS_BUFFERS="$(TOP_CTS_BUFFERS)" TOP_CTS_SLEW_PS=$(TOP_CTS_SLEW_PS) \
   TOP_ECO_PADDING_SITES=$(TOP_ECO_PADDING_SITES) TOP_ECO_TREE_SLEW_PS=$(TOP_ECO_TREE_SLEW_PS) \
-  TOP_ECO_NO_ACCESS=$(TOP_ECO_NO_ACCESS) TOP_ECO_HOLD_WIRE_SCALE=$(TOP_ECO_HOLD_WIRE_SCALE) $(TOP_REPAIR_VIEWS)
+  TOP_ECO_NO_ACCESS=$(TOP_ECO_NO_ACCESS) TOP_ECO_HOLD_WIRE_SCALE=$(TOP_ECO_HOLD_WIRE_SCALE) \
+  TOP_ECO_REPEATER=$(TOP_ECO_REPEATER) $(TOP_REPAIR_VIEWS)
 
 # Two rounds: the second repairs the first round's route as extracted, since
 # a net that the first adds is timed from placement until it is routed
@@ -457,6 +458,9 @@ TOP_ECO_WIRE_SCALE_5_15_eco3_func := 1.3
 # hold misses: the 10th percentile of the wire fit's capacitance residuals
 # (-32.8%, wire-rc-1)
 TOP_ECO_HOLD_WIRE_SCALE := 0.67
+# the repeater that a functional session puts halfway on a net whose input
+# pin is over the slew limit as extracted
+TOP_ECO_REPEATER := BUFx12f_ASAP7_75t_R
 TOP_FINISH_FROM := 5_19_eco3_route
 # a cap on the routing sessions' passes, as for the detailed route; empty
 # leaves the router its own count. A capped session that ends with

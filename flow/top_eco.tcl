@@ -190,6 +190,36 @@ proc route_changed {stage from} {
   return [list [llength $changed] [dict size $nets] $neighbours $retried $edge_tracks $edge_nets $edge_clocked]
 }
 
+# the slew at an input pin, the worse edge
+proc input_slew_ps {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set vertex [lindex [$pin vertices] 0]
+  return [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
+}
+
+# a point inside a partition's outline moves out across its nearest edge
+proc free_point {x y} {
+  set block [ord::get_db_block]
+  set margin [dbu 2.0]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] - $margin || $x >= [$box xMax] + $margin ||
+        $y <= [$box yMin] - $margin || $y >= [$box yMax] + $margin} {
+      continue
+    }
+    set moves [list \
+      [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+      [list [expr {[$box xMax] + $margin - $x}] [expr {[$box xMax] + $margin}] $y] \
+      [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+      [list [expr {[$box yMax] + $margin - $y}] $x [expr {[$box yMax] + $margin}]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
+}
+
 # routing session
 if {$step eq "route"} {
   set mode func
@@ -233,34 +263,6 @@ if {$step eq "tree"} {
     read_spef -corner $corner $out/${stage}.spef
   }
 
-  proc input_slew_ps {iterm} {
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set vertex [lindex [$pin vertices] 0]
-    return [sta::time_sta_ui [expr {max([$vertex slew rise max], [$vertex slew fall max])}]]
-  }
-
-  # a point inside a partition's outline moves out across its nearest edge
-  set margin [dbu 2.0]
-  proc free_point {x y} {
-    global block margin
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
-        continue
-      }
-      set box [$inst getBBox]
-      if {$x <= [$box xMin] - $margin || $x >= [$box xMax] + $margin ||
-          $y <= [$box yMin] - $margin || $y >= [$box yMax] + $margin} {
-        continue
-      }
-      set moves [list \
-        [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
-        [list [expr {[$box xMax] + $margin - $x}] [expr {[$box xMax] + $margin}] $y] \
-        [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
-        [list [expr {[$box yMax] + $margin - $y}] $x [expr {[$box yMax] + $margin}]]]
-      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
-    }
-    return [list $x $y]
-  }
 
   set repeater_master [[ord::get_db] findMaster [lindex $::env(TOP_CTS_BUFFERS) end]]
   set long {}
@@ -629,11 +631,57 @@ if {$setup_miss || $hold_miss || $slew_miss} {
   # the ports named in the setting are freed for the slew repair (on
   # top-final-10's first ECO route, 129 nets found where 50 were with them
   # held)
+  # The load of a two-pin net over the slew limit as extracted gets a
+  # repeater halfway from its driver, outside the partitions. The slew repair judges a net by its
+  # own estimate, and in every round of top-final-18 it left eight pins of
+  # two-pin nets of 110 to 151 um, driven by BUFx12f and BUFx16f wire
+  # buffers, at 325 to 451 ps once routed, where it read them as met.
+  set repeaters 0
   if {$slew_miss} {
+    set file_name $reports/${stage}_slew_before.txt
+    with_ports_free $mode $::env(TOP_ECO_SLEW_FREE_PORTS) {
+      report_check_types -max_slew -violators > $file_name
+    }
+    set file [open $file_name]
+    set lines [split [read $file] \n]
+    close $file
+    set repeater_file [open $reports/${stage}_repeaters.txt w]
+    foreach line $lines {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)$} $line -> name slew]} {
+        if {[regexp {VIOLATED} $line]} {
+          error "$file_name: unparsed line: $line"
+        }
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      if {[llength $driver] != 1 || [llength $loads] != 1 || [get_ports -quiet -of_objects $net] ne ""} {
+        continue
+      }
+      set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set load_inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lassign [$driver_inst getLocation] driver_x driver_y
+      lassign [$load_inst getLocation] load_x load_y
+      lassign [free_point [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] x y
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$::env(TOP_ECO_REPEATER)] 0] -load_pins $pin \
+        -location [list [um $x] [um $y]] -buffer_name slew_repeater_${stage}_$repeaters
+      puts $repeater_file [format "%s slew %s ps, net %s, repeater at %.2f %.2f" $name $slew \
+        [get_full_name $net] [um $x] [um $y]]
+      incr repeaters
+    }
+    close $repeater_file
     with_ports_free $mode $::env(TOP_ECO_SLEW_FREE_PORTS) {
       repair_design -slew_margin 10 -cap_margin 10
     }
   }
+  # setup judged again after the repeaters and the slew repair, which cost
+  # 22.5 ps of it in a trial on top-final-18's second-round route
+  set setup_miss [expr {$mode eq "func" && [worst_slack -max] < $::env(TOP_ECO_SETUP_MARGIN_PS)}]
   # SLVT for the setup repair alone, as in the partition's repair after its
   # tree
   if {$setup_miss} {
@@ -724,6 +772,9 @@ dict for {key value} [slacks] {
 puts $file "cells_added [expr {[llength [$block getInsts]] - $cells_before}]"
 if {[info exists swapped]} {
   puts $file "threshold_swaps $swapped"
+}
+if {[info exists repeaters]} {
+  puts $file "slew_repeaters $repeaters"
 }
 puts $file "cells_changed [llength [changed_cells]]"
 close $file
