@@ -334,6 +334,36 @@ reached.
      - 0
      - 0
      - 23,877 own cells, 71.5% before the ECO
+   * - part-final-10
+     - pni_part
+     - 81fc752; sign-off again with 3b893cf
+     - GDS, sign-off
+     - +8.6 (SS, sign-off)
+     - 0
+     - +12.8 (FF, sign-off)
+     - 0
+     - 0
+     - 35,783 cells, 50.8%
+   * - top-final-17
+     - pni_top
+     - 81fc752, on part-final-6's views (committed)
+     - second ECO round's route stopped on 1 short
+     - +25.8 (SS, extracted after the first round)
+     - −
+     - −19.6 (FF, shift, extracted after the first round)
+     - 0
+     - 1
+     - 23,877 own cells, 71.5% before the ECO
+   * - top-final-18
+     - pni_top
+     - 3b893cf, in top-final-17's build directory
+     - GDS, sign-off (SIGNOFF FAIL: slack, electrical)
+     - +26.0 (SS, sign-off)
+     - 0
+     - −2.4 (FF, sign-off)
+     - 0
+     - 0
+     - 24,175 own cells, 71.6%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -547,6 +577,14 @@ Records:
 * ``top-final-16.rst``: the first clean detailed route of the top on the
   current flow, its first ECO round, and
   sign-off of the routed database before its ECO with the 50 um bump map.
+* ``part-final-10.rst``: the partition beside top-final-17 and
+  top-final-18, signed off with the same figures.
+* ``top-final-17.rst``: the second ECO route stopped on a via over a
+  partition's cover, and the probes that found the closed tracks that
+  route it.
+* ``top-final-18.rst``: the first final database of the current flow,
+  with the partition's cover in its master, and the hold and slew misses
+  that the ECO sessions read as repaired.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``wire-rc-1.rst``: each level's wire figures fitted to the extraction of
