@@ -9,9 +9,7 @@ section Register map holds the register map. Each block decodes its own
 address of its own.
 
 Each figure names the run of the database that it was taken from. The run
-table gives each run's commit. The top's database is that of run
-top-final-12, which is not signed off, so the figures that name it will be
-measured again on the next one.
+table gives each run's commit. The top's figures are from run top-final-19, signed off with SIGNOFF PASS, and the partition's from part-final-10.
 
 Outline and pins
 ----------------
@@ -44,7 +42,7 @@ tall. Signal pins are on three edges. The north edge has none.
        ``tdo_oe``, ``test_mode``, ``scan_en``, ``scan_in[35:0]``,
        ``scan_out[35:0]`` (198)
 
-The spans are those of run top-final-12. The supply pins VDD and VSS are the
+The spans are those of run top-final-19. The supply pins VDD and VSS are the
 block's M9 straps.
 
 Keep-out
@@ -52,7 +50,7 @@ Keep-out
 
 The 40 x 40 um area in the northeast corner (x 454.64 to 494.64 um, y 207.32
 to 247.32 um) holds no cell and no shape on M1 to M7, in the final database
-and in the GDS of run top-final-12. It is reserved for the process and
+and in the GDS of run top-final-19. It is reserved for the process and
 temperature monitor beside the DAC interface, which the chip places there.
 The block's M8 and M9 power mesh runs over it.
 
@@ -100,15 +98,15 @@ single-port macro, as the Kestrel-PNI specification counts them.
      - each partition
      - runs
    * - functional workload
-     - 208.4 mW
-     - 18.0 mW
-     - 23.8 mW
-     - top-final-12, part-final-5
+     - 206.9 mW
+     - 18.2 mW
+     - 23.6 mW
+     - top-final-19, part-final-10
    * - MBIST on all 16 macros
-     - 80.6 mW
-     - 8.9 mW
-     - 9.0 mW
-     - top-final-12, part-final-5
+     - 79.3 mW
+     - 9.1 mW
+     - 8.8 mW
+     - top-final-19, part-final-10
 
 Static drop
 ~~~~~~~~~~~
@@ -131,17 +129,17 @@ both levels, as ``make check-ir-load`` does.
      - 0.33%
      - 0.32%
      - 0.4%
-     - part-final-9
+     - part-final-10
    * - top, workload
      - 1.64% (11.5 mV)
-     - 1.52%
+     - 1.53%
      - 2.0%
-     - top-final-16, before its ECO
+     - top-final-19
    * - both levels at 1.25 times the workload
      - 2.46%
      - 2.31%
      - 3%
-     - top-final-16, part-final-9
+     - top-final-19, part-final-10
 
 Clocks
 ------
@@ -154,44 +152,37 @@ clock.
 
 The insertion delay is the delay from the port to the register clock pins,
 as the project's clock check reports it in the functional mode at SS and FF
-(run top-final-12, ``make check-clocks``). Skew is the spread between the
-earliest and the latest pin of the group. At TT only the mean is known, from
-sign-off.
+(run top-final-19, ``make check-clocks``). Skew is the spread between the
+earliest and the latest pin of the group. The check does not report TT.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 16 20 20 18
+   :widths: 32 24 24 20
 
    * - clock, sinks
-     - TT mean
      - SS mean (skew)
      - FF mean (skew)
      - pins
    * - ``clk``, top registers
-     - 378.6 ps
-     - 506.3 ps (92.7 ps)
-     - 306.0 ps (99.8 ps)
-     - 4,034
+     - 515.2 ps (95.7 ps)
+     - 306.5 ps (37.4 ps)
+     - 4,066
    * - ``clk``, partition registers
-     - 
-     - 509.4 ps (25.7 ps)
-     - 311.2 ps (24.1 ps)
+     - 514.9 ps (26.6 ps)
+     - 313.6 ps (22.0 ps)
      - 22,024
    * - ``clk``, macros
-     - 
-     - 524.7 ps (11.5 ps)
-     - 320.0 ps (11.5 ps)
+     - 531.8 ps (10.3 ps)
+     - 324.0 ps (9.5 ps)
      - 16
    * - ``aclk``
-     - 368.7 ps
-     - 505.9 ps (64.7 ps)
-     - 287.8 ps (14.1 ps)
+     - 525.3 ps (62.9 ps)
+     - 297.8 ps (14.6 ps)
      - 175
    * - ``tck``
-     - 374.7 ps
-     - 513.1 ps (94.5 ps)
-     - 293.5 ps (19.2 ps)
-     - 147
+     - 536.7 ps (92.7 ps)
+     - 306.5 ps (18.6 ps)
+     - 180
 
 The two blocks are the same layout, so their insertion delays match when the
 chip's tree delivers ``clk`` to both ports at the same time.

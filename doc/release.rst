@@ -6,9 +6,10 @@ specification. Its top level ``pni_top`` holds eight copies of the hardened
 partition ``pni_part``, with full scan and March C- memory BIST through an
 IEEE 1149.1 TAP, and is built in ASAP7 for 1.0 GHz at SS.
 
-The release has not been made. The partition is signed off, the top is not,
-and no release commit or tag exists. These notes give the release's present
-state and are completed when the top is signed off.
+The release has not been tagged. Both levels are signed off: sign-off's
+full run gives SIGNOFF PASS on the partition in run part-final-10 and on
+the top in run top-final-19 (commit 644855e). The project's flat timing
+check misses hold at SS in the scan modes, as given under Open items.
 
 Contents
 --------
@@ -55,8 +56,9 @@ Rebuilding
 
 The flow needs Yosys with ``read_slang``, OpenROAD, KLayout, Verilator, Icarus
 Verilog, the ASAP7 kit of OpenROAD-flow-scripts under ``$FLOW_HOME`` and the
-installed ``signoff`` command. ``NUM_THREADS`` (default 4) sets the thread
-count.
+installed ``signoff`` command. Every stage of both levels runs at the 8
+threads pinned in the make files, so that a run repeats exactly;
+``NUM_THREADS`` (default 4) sets the sign-off command's jobs.
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +82,10 @@ count.
    * - ``make check``
      - the test command of CI
 
-The top's final database of run top-final-12 was not made by one run of the
-current flow. It is top-final-9's detailed route taken through three ECO
-rounds in three runs, each continuing from the route of the one before with
-the flow of its own commit (5ad6c00, 49e8492, d2d804e), and the finishing
-stage was run again with commit 8d65964. A rebuild from a clean checkout has
-not yet been shown to give the same database.
+The top's final database is made by ``make top-final`` alone: the detailed
+route, three ECO rounds of repair sessions and a routing session each on
+the extracted layout, and the finishing stage. No script outside the flow
+changes the routed top.
 
 Sign-off
 --------
@@ -101,20 +101,13 @@ Only the sign-off command's SIGNOFF PASS counts as signed off.
      - checks
      - run
    * - ``pni_part``
-     - SIGNOFF PASS, and under ``--release``
-     - 29 passed, 5 not applicable (30 and 4 under ``--release``)
-     - part-final-7 (0102103)
+     - SIGNOFF PASS
+     - 29 passed, 5 not applicable
+     - part-final-10 (81fc752, again with 3b893cf)
    * - ``pni_top``
-     - SIGNOFF OPEN, not signed off
-     - 28 passed, electrical open, 5 not applicable
-     - top-final-12 (d2d804e)
-
-The top's row is the last full run on a top database, which the current
-flow did not make. The partition's full run meets its die-area goal with
-10,306 um2 against 10,310 um2. The top's goal of 122,340 um2 came after
-top-final-12, and the placement and goals checks alone, run again on that
-database, meet it with 122,334 um2. Those runs did not repeat the bench, so
-the top's bench goals stand on top-final-12's full run.
+     - SIGNOFF PASS
+     - 29 passed, 5 not applicable
+     - top-final-19 (644855e)
 
 .. list-table::
    :header-rows: 1
@@ -124,46 +117,43 @@ the top's bench goals stand on top-final-12's full run.
      - value
      - run
    * - setup, SS, every mode (partition)
-     - +14.0 ps
-     - part-final-5
+     - +8.6 ps
+     - part-final-10
    * - hold, FF, every mode (partition)
-     - +11.3 ps
-     - part-final-5
+     - +12.8 ps
+     - part-final-10
    * - setup, SS, every mode (top, sign-off)
-     - +14.8 ps
-     - top-final-12
+     - +24.5 ps
+     - top-final-19
    * - hold, FF, every mode (top, sign-off)
-     - +0.2 ps
-     - top-final-12
+     - +5.1 ps
+     - top-final-19
    * - setup and hold, flat across both levels
-     - +14.0 ps (SS), +0.2 ps (FF)
-     - top-final-12
+     - +8.0 ps (SS), +5.0 ps (FF); hold −6.4 ps at SS in shift
+     - top-final-19
    * - static drop, top (limit 2.0%), 50 um bump array
-     - VDD 1.64%, VSS 1.52%
-     - top-final-16, before its ECO
+     - VDD 1.64%, VSS 1.53%
+     - top-final-19
    * - static drop, partition (limit 0.4%)
      - VDD 0.33%, VSS 0.32%
-     - part-final-5
+     - part-final-10
    * - drop at 1.25 times the workload, both levels (limit 3%)
      - VDD 2.46%, VSS 2.31%
-     - top-final-16, part-final-9
+     - top-final-19, part-final-10
    * - power, functional workload at TT
-     - 208.4 mW
-     - top-final-12
+     - 206.9 mW
+     - top-final-19
    * - latency, every beat of every bench run
      - 12 cycles (limit 14)
-     - bench in top-final-12's sign-off
+     - bench in top-final-19's sign-off
    * - scan flush, MBIST on the final netlists
      - 36 of 36 chains, 16 of 16 macros
-     - top-final-12, part-final-5
+     - top-final-19
 
 Open items
 ----------
 
-``signoff/pending`` holds no row. The slew row of top-final-12 was taken out
-because the current flow's global route leaves no pin over the slew limit
-(run top-final-13), but the current flow has not yet given the top a final
-database, so no sign-off run judges the top at present:
+``signoff/pending`` holds one row, the project's own flat timing check:
 
 .. list-table::
    :header-rows: 1
@@ -172,18 +162,13 @@ database, so no sign-off run judges the top at present:
    * - item
      - figure
      - reason
-   * - top detailed route
-     - one M6 short of ``net8664`` against ``g_part[2]``'s cover, kept
-       through 64 passes (top-final-14) and two retries (top-final-15)
-     - A via on the M7 track 15 nm outside each cover's east edge overlaps
-       the cover by 12 nm. The macro stage closes those tracks from
-       248f3fc on.
-   * - ``make signoff`` time
-     - not measured to its end; the top's detailed route ended 59 minutes
-       after the start in top-final-14
-     - The levels now build side by side on the partition's committed
-       views. The ECO rounds and the top's sign-off have not run on this
-       flow.
+   * - flat hold at SS, shift and capture
+     - −6.4 ps (shift), −6.0 ps (capture), ``s_axil_awaddr[2]`` to
+       ``u_axil.a_aw_addr[2]_reg/D``, top-final-19
+     - In the scan modes the flat check times the input against a
+       partition register's clock, 92 ps before the ``aclk`` register's,
+       where the block's constraints take the port register's own, so the
+       flow's hold repair does not see the path.
 
 Known weaknesses
 ----------------
@@ -200,10 +185,10 @@ Surviving mutants:
   because ``scan_out`` differs between the RTL and the netlist.
 * The three clocks keep nearly fixed ratios, so the crossings see only the
   phases that the slow drift reaches.
-* Sign-off's mutant check passes on both levels with survivors, three in
-  the top's run top-final-12 (in ``pni_tap``, ``pni_mbist_ctl`` and
-  ``pni_engine``) and two in ``pni_part``. Each needs a better test, not a
-  change of the design.
+* Sign-off's mutant check passes on both levels with survivors, two in
+  the top's run top-final-19 (in ``pni_mbist_ctl`` and ``pni_engine``) and
+  two in ``pni_part``, which the verification plan gives as equivalent at
+  the ports.
 
 Test, as the test note gives under Not covered:
 
@@ -222,14 +207,24 @@ Implementation:
 * The macros have a typical timing view only and carry a 10% derate, so every
   figure that rests on them is an estimate. The kit's own simulation models
   of both are wrong, so the project's models stand in.
-* Hold at FF is met by +0.2 ps at the top, in sign-off and in flat timing.
-  The partition's timing view gives each output its late delay alone, so
-  only flat timing shows the early case.
+* Hold at FF is met by +5.1 ps at the top in sign-off and +5.0 ps in flat
+  timing. The partition's timing view gives each output its late delay
+  alone, so only flat timing shows the early case.
 * Sign-off's DRC ran on 250 of the top's 1,250 windows.
-* Each ECO repair session writes the global route's guides again on top of
-  those that it read. Commits 64ac5b7 and 8d65964 drop the repeats, but they
-  have run on one repair session and on the finishing stage only, not on a
-  whole ECO round and its route.
+* The macro stage closes the M7 tracks whose via would come within 32 nm
+  of a partition's M6 cover, where the kit asks 72 nm from so wide a
+  shape. The ECO rounds' routing sessions close the rest and the M7 tracks
+  over a cover in a gcell column that its edge cuts (3b893cf); the top's
+  detailed route before them runs without, and came out clean in
+  top-final-16 to top-final-19.
+* A net on which an ECO session's hold repair tries a buffer and takes it
+  back keeps its placement estimate in place of its extracted parasitics,
+  so a session's own figures after its repair rest partly on estimates.
+  The hold repair estimates at 0.67 times the fitted wire figures so that
+  such an estimate errs towards a miss; the next round's extraction, and
+  the finishing stage's after the last round, judge the result.
+* ``clk`` skew at SS is 95.7 ps over the top's registers, above the 50 ps
+  that ``make clock-branches`` aims at; sign-off's clock checks pass.
 * The power figures are at TT over the bench's workload, and the MBIST load
   counts the macros at 1.2 and 0.6 mW rather than measuring them.
 * The block's constraints bound ``rst_n`` as an asynchronous input only. Two
@@ -239,4 +234,4 @@ Implementation:
 * The SDC files read their common file by its repository path and use the
   sign-off command's clock-arrival procedures, so the hand-off SDC is not
   self-contained.
-* The clock insertion delay at TT is known as a mean only.
+* The clock check reports insertion delay at SS and FF, not at TT.

@@ -364,6 +364,16 @@ reached.
      - 0
      - 0
      - 24,175 own cells, 71.6%
+   * - top-final-19
+     - pni_top
+     - 644855e, in a copy of top-final-18's build directory
+     - GDS, sign-off (SIGNOFF PASS)
+     - +24.5 (SS, sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 24,181 own cells, 71.6%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -585,6 +595,9 @@ Records:
 * ``top-final-18.rst``: the first final database of the current flow,
   with the partition's cover in its master, and the hold and slew misses
   that the ECO sessions read as repaired.
+* ``top-final-19.rst``: the top signed off, with the hold repair's shorter
+  wires and the slew repeaters; the flat check's hold miss in the scan
+  modes.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``wire-rc-1.rst``: each level's wire figures fitted to the extraction of
