@@ -21,9 +21,9 @@ Contents
    * - item
      - content
    * - RTL
-     - ``rtl/``, frozen at commit 0a70be4. The top changed five times after
-       the freeze, each with its reason, as the specification gives under
-       Status. The partition is unchanged since the freeze.
+     - ``rtl/``, frozen at commit 0a70be4. The specification lists under
+       Status each change of the top after the freeze with its reason. The
+       partition is unchanged since the freeze.
    * - macro models
      - ``rtl/models/``, the project's models of ``fakeregfile_64x64`` and
        ``fakeram7_64x21``, used in every simulation
@@ -179,8 +179,10 @@ Surviving mutants:
 * The frame counter is never taken through its wrap of 65,536 frames.
 * Table writes whose slot falls inside the arrival window are not issued, and
   the slot of a tone is seen only through that window.
-* Outputs are not judged for 24 cycles after ``rst_n`` falls, and reset
-  pulses shorter than the minimum are not applied.
+* After ``rst_n`` falls, the stream outputs are not judged at the first
+  ``clk`` edge, and for the 24 edges after it they are checked for valid
+  low and data zero only, not against the model. Reset pulses shorter than
+  the minimum are not applied.
 * The bench does not exercise ``scan_en``, ``test_mode`` or ``scan_out``,
   because ``scan_out`` differs between the RTL and the netlist.
 * The three clocks keep nearly fixed ratios, so the crossings see only the

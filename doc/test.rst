@@ -8,8 +8,10 @@ partition tests its two macros at the core clock, and the TAP starts all 16
 macros at once and reads their results. There are no ATPG patterns yet.
 
 Each figure below names the run of the database or netlist that it was taken
-from. The run table gives each run's commit. When the top is rebuilt, the rows
-that name top-final-12 are measured again with the targets named here.
+from. The figures were measured on runs part-final-11 and top-final-20, which
+rebuilt the delivered databases of part-final-10 and top-final-19 from an
+empty build directory and gave the same sign-off figures. The run table gives
+each run's commit.
 
 Scan
 ----
@@ -36,17 +38,17 @@ the top's own. Chain 4 + 4p + c is chain c of partition p (instance
      - 687, 687, 687, 688
      - 0.15%
      - 2%
-     - part-final-5
+     - part-final-11
    * - top's own, 0 to 3
-     - 1,077, 1,078, 1,078, 1,078
-     - 0.09%
+     - 1,094 on each
+     - 0%
      - 2%
-     - top-final-12
+     - top-final-20
    * - partition chains at the ports, 4 to 35
      - 688 (c = 0 to 2), 689 (c = 3)
      - 0.15%
      - 2%
-     - top-final-12
+     - top-final-20
 
 The lengths are traced on the final databases by ``make check-chains``, which
 also finds every lockup latch and exit flop and reports no flop off the
@@ -63,31 +65,31 @@ traced from the final netlists by ``make check-scan-shift``:
      - inverts
      - run
    * - 0
-     - 1,077
-     - 1,076
-     - yes
-     - top-final-12
-   * - 1 to 3
-     - 1,078
-     - 1,078
+     - 1,094
+     - 1,093
      - no
-     - top-final-12
+     - top-final-20
+   * - 1 to 3
+     - 1,094
+     - 1,094
+     - no
+     - top-final-20
    * - 4 + 4p + c, c = 0 to 2
      - 688
      - 688
      - no
-     - top-final-12
+     - top-final-20
    * - 4 + 4p + 3
      - 689
      - 689
      - yes
-     - top-final-12
+     - top-final-20
 
 Chain 0 shifts in one cycle fewer than it has flops, because ``tdo_reg`` and
 ``tdo_oe_reg`` are falling-edge flops and stand next to each other on it. The
 kit's scan flip-flop (``SDFHx1``) has only an inverted output, so the
 inversion of a chain depends on its length and on any inverter in its path.
-Inside the partition, chains 0 to 2 invert and chain 3 does not (part-final-5),
+Inside the partition, chains 0 to 2 invert and chain 3 does not (part-final-11),
 and the exit flop in the top inverts once more. Patterns must be generated
 from the traced inversion of each chain, not from the flop count.
 
@@ -98,7 +100,7 @@ Every scan port is on the south edge, on M5. From west to east the order is
 ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[35]`` and
 ``scan_out[0]`` to ``scan_out[35]``, each bus in ascending bit order
 (``scan_in[0]`` at x = 259.79 um, ``scan_out[35]`` at x = 481.98 um in run
-top-final-12).
+top-final-20).
 
 .. list-table::
    :header-rows: 1
@@ -165,10 +167,11 @@ the domain that launches into it.
      - ``clk``
      - 32
 
-Chain 0 holds every scan flop of the top's ``tck`` domain (144) and ``aclk``
-domain (172) between its latches. Chains 1 to 3 and the partition chains hold
-``clk`` flops only. The figures are from run top-final-12 and, inside the
-partition, part-final-5.
+Chain 0 holds every scan flop of the top's ``tck`` domain (177) and ``aclk``
+domain (172) between its latches, and 745 ``clk`` flops. Chains 1 to 3 and the
+partition chains hold ``clk`` flops only. The counts are from the scan stitch
+report of run top-final-20, and the latches from ``make check-chains`` on its
+final database and, inside the partition, on part-final-11's.
 
 Registers outside the chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,13 +270,13 @@ must see each fault reported.
      - run
    * - partition
      - all 4 chains flush
-     - part-final-5
+     - part-final-11
    * - top with the eight partitions
      - all 36 chains flush
-     - top-final-12
+     - top-final-20
    * - partition, planted faults
      - each of the three reported
-     - part-final-5
+     - part-final-11
 
 Memory BIST
 -----------
@@ -327,7 +330,7 @@ from the start, 643 ns at 1.0 GHz, for every macro at once. A mismatch on
 any read sets the fail flag of that macro, which is reported with ``done`` at
 the end. The test leaves every word zero.
 
-In the gate-level simulation of the partition's final netlist (part-final-5)
+In the gate-level simulation of the partition's final netlist (part-final-11)
 ``bist_done`` rises 646 cycles after the start pulse at the partition's pin,
 which includes the partition's input and output registers on the BIST pins.
 
@@ -444,8 +447,9 @@ rising edge. ``test_mode`` and ``scan_en`` are low.
    synchronizer stages, the cycle for which done must be high before its
    fail bit is taken, and the capture itself.
 
-At a 50 MHz ``tck`` that runs throughout, the simulation captures the status 720 ns after edge 10,
-which is 36 ``tck`` cycles. Done and fail read 0 while a test runs and after
+At a 50 MHz ``tck`` that runs throughout, the simulation of top-final-20's
+netlist captures the status 720.0 ns after edge 10, which is 36 ``tck``
+cycles. Done and fail read 0 while a test runs and after
 a core reset. March C- leaves every table word zero, so the tables must be
 loaded again before functional use.
 
@@ -468,10 +472,10 @@ no other.
      - netlists
    * - check-mbist-gates
      - 16 of 16 macros done, none failed, status 0x55555555
-     - top-final-12, part-final-5
+     - top-final-20, part-final-11
    * - check-mbist-gates-planted
      - 16 of 16 done, macro 11 alone failed, status 0x55d55555
-     - top-final-12, part-final-5
+     - top-final-20, part-final-11
 
 Not covered
 -----------
@@ -480,9 +484,9 @@ Not covered
   known, because the flow has no ATPG tool. The chains are shown to shift and
   no capture is simulated.
 * The gate-level simulations of scan and MBIST carry no timing. At-speed
-  MBIST rests on static timing of the ``mbist`` mode (setup +14.8 ps at SS
-  in top-final-12, +14.0 ps in part-final-5), and shift and capture on that
-  of their modes.
+  MBIST rests on static timing of the ``mbist`` mode (setup +24.5 ps at SS
+  in top-final-20, +8.6 ps in part-final-11, and +8.0 ps in flat timing
+  across both levels), and shift and capture on that of their modes.
 * No timing report covers a change of ``scan_en``.
 * The macros have no scan bypass, so scan neither observes the logic that
   drives their inputs nor controls the data that they return. MBIST runs

@@ -243,7 +243,9 @@ Known weaknesses
   that moves by a cycle or two inside the slack of that window passes.
 * The fault run sticks one read bit of one kind of macro, so MBIST is not
   shown to find coupling or address faults.
-* Outputs are not judged for 24 cycles after ``rst_n`` falls.
+* After ``rst_n`` falls, the stream outputs are not judged at the first
+  ``clk`` edge, and for the 24 edges after it they are checked for valid
+  low and data zero only, not against the model.
 * ``scan_en``, ``test_mode`` and ``scan_out`` are not exercised, because
   ``scan_out`` differs between the RTL and the netlist.
 * Reset pulses shorter than the minimum are not applied.

@@ -374,6 +374,26 @@ reached.
      - 0
      - 0
      - 24,181 own cells, 71.6%
+   * - part-final-11
+     - pni_part
+     - 63942b2, from an empty build directory
+     - GDS, sign-off (SIGNOFF PASS)
+     - +8.6 (SS, sign-off)
+     - 0
+     - +12.8 (FF, sign-off)
+     - 0
+     - 0
+     - 35,783 cells, 50.8%
+   * - top-final-20
+     - pni_top
+     - 63942b2, from an empty build directory
+     - GDS, sign-off (SIGNOFF PASS)
+     - +24.5 (SS, sign-off)
+     - 0
+     - +5.1 (FF, sign-off)
+     - 0
+     - 0
+     - 24,181 own cells, 71.6%
 
 part-final-1 took the partition from placement to GDS and views in 55
 minutes at 8 threads: four chains of 695 to 696 flops, flop skew 21 ps,
@@ -598,6 +618,9 @@ Records:
 * ``top-final-19.rst``: the top signed off, with the hold repair's shorter
   wires and the slew repeaters; the flat check's hold miss in the scan
   modes.
+* ``part-final-11.rst`` and ``top-final-20.rst``: both levels rebuilt
+  from an empty build directory, with the same figures as part-final-10
+  and top-final-19, and the test note's figures measured on them.
 * ``top-route-1.rst``: the top's first run past placement stops at global
   route on the middle channel.
 * ``wire-rc-1.rst``: each level's wire figures fitted to the extraction of

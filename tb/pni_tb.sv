@@ -9,7 +9,8 @@ module pni_tb;
   localparam real ACLK_PERIOD = 2.0 * ACLK_HALF;
   localparam real RESET_MIN_NS = 32.0;
 
-  // outputs are not judged this many clk edges after rst_n falls
+  // after the first clk edge of a core reset, outputs are held to valid low
+  // and data zero this many edges before the model judges them again
   localparam int OUTPUT_GRACE = 24;
   // the AXI4-Lite readies must be low this long after rst_n falls
   localparam real READY_GRACE_NS = 4.0 * ACLK_PERIOD;

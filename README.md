@@ -4,7 +4,7 @@ Kestrel-PNI is the phase-noise and IQ impairment injector of one RF channel of a
 
 ![placement of the top, run top-final-19](runs/images/pni_top_final_19_placement.png)
 
-Both levels are **signed off**: sign-off's full run gives SIGNOFF PASS on the partition in part-final-10 and on the top in top-final-19 (commit 644855e), the top's final database made by one run of the current flow. The project's own checks pass on those databases but one: flat timing across both levels misses hold at SS by 6.4 ps in the scan modes on an AXI input, listed in `signoff/pending` and below.
+Both levels are **signed off**: sign-off's full run gives SIGNOFF PASS on the partition in part-final-10 and on the top in top-final-19 (commit 644855e), the top's final database made by one run of the current flow. The project's own checks pass on those databases but one: flat timing across both levels misses hold at SS by 6.4 ps in the scan modes on an AXI input, listed in `signoff/pending` and below. Runs part-final-11 and top-final-20 rebuilt both databases from an empty build directory with commit 63942b2 and gave the same sign-off and check figures.
 
 ## Targets and results
 
