@@ -1030,8 +1030,8 @@ package pni_model;
                          c_resp, r.not_before);
       if (!r.resp_any && resp != r.exp_resp)
         return $sformatf("response %0d, expected %0d", resp, r.exp_resp);
-      if (!r.is_write && resp == RESP_SLVERR && rdata != 32'd0)
-        return $sformatf("SLVERR read with data 0x%08h", rdata);
+      if (!r.is_write && resp != RESP_OKAY && rdata != 32'd0)
+        return $sformatf("read with response %0d and data 0x%08h", resp, rdata);
       if (r.is_write || r.value_any || resp != RESP_OKAY)
         return "";
       case (r.field)
