@@ -73,7 +73,8 @@ Checks in every run
        the same cycle.
    * - responses
      - BRESP, RRESP and RDATA as the model gives them, including DECERR,
-       SLVERR and the value of table reads at the slot of their tone.
+       SLVERR and the value of table reads at the slot of their tone. RDATA
+       is 0 with every error response.
    * - table access timing
      - No response before the slot of the tone while the engines run, nor
        before the end of a running MBIST.
@@ -380,6 +381,14 @@ coverage and mutants checks passed in all four.
 The top's draw also holds ``s3_staged[8]`` stuck at 0, which ``regmap``
 catches in both runs, and the bypass capture mutant, which ``mbist``
 catches on commit 1a37cb8.
+
+One mutant outside both draws was planted in a copy of the RTL of commit
+2b28b00: in ``pni_regs`` the read word's condition became
+``to_top && top_known || !req_write``, so that every read outside the top's
+window returns the top register that address bits 11:0 select, with
+DECERR. Sign-off's bench check on that copy, with the bench of commit
+5fbbd17, fails ``regmap`` at its reads of 0x5000 and 0x6000, whose RDATA
+is the ID value. The other eleven runs pass.
 
 Project checks
 --------------
